@@ -1,0 +1,117 @@
+.. ============================================================================
+.. integration.rst  Cistus-RTX notes for chip integration
+.. ============================================================================
+
+==============================
+Cistus-RTX integration notes
+==============================
+
+1 Views
+=======
+
+Cistus-RTX is handed over as the hardened ``rtx_top``, which contains four
+placements of the hardened ``rtx_partition``. The views below are built by the
+project's Makefile for both levels. The chip integrator places ``rtx_top``, and
+the partition's views are needed with it for hierarchical timing and for the
+merged GDS.
+
+=========  =================================================================
+View       Content
+=========  =================================================================
+GDS        final layout, fill included
+LEF        abstract with pins, obstructions and supply pins
+Liberty    timing model per corner: slow (1.08 V, 125 C) and fast (1.32 V,
+           -40 C)
+netlist    final Verilog netlist with scan chains
+SPEF       parasitics of the final routing, per corner
+SDC        constraints for func and for shift
+=========  =================================================================
+
+2 Outline and pins
+==================
+
+The outline is 2:1, with a core of 7.14 x 3.57 mm at the first sizing. The
+final outline is the one in the LEF view. Pins are placed by side as listed
+below.
+
+=====  ================================================================
+Side   Pins
+=====  ================================================================
+west   ``ptm_clk``, ``ptm_valid``, ``ptm_data``, ``ptm_line``,
+       ``ptm_sop``, ``ptm_eop``, ``ptm_empty``, ``ptm_ready``
+east   ``lane_clk``, ``lane_data``, ``lane_strobe``, ``lane_req``,
+       ``rrc_valid``, ``rrc_line``, ``rrc_data``
+south  ``clk_il`` and ``pclk`` at the southwest corner, ``apb_*``,
+       ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+north  none
+=====  ================================================================
+
+The signal layers go up to TopMetal2, and the partitions inside use up to
+TopMetal1.
+
+3 Clocks
+========
+
+``clk_il`` (115 MHz) comes from the chip clock pad and enters at the
+southwest corner. The block adds up to 6.0 ns of insertion delay from that
+pin to any register. ``pclk`` (50 MHz) is asynchronous to it.
+
+The block forwards two clocks to its neighbours. ``ptm_clk`` (57.5 MHz) leaves
+on the west side and ``lane_clk`` (28.75 MHz) on the east side. Both are gated
+from clk_il, so each pulse is one clk_il high phase: ``ptm_clk`` has a 25% and
+``lane_clk`` a 12.5% duty cycle. Neither gives a pulse while ``rst_n`` is
+held, and both restart together on whole pulses, with ``lane_clk`` rising on
+every second ``ptm_clk`` edge. The west and east budgets of the interface
+document apply against these clocks at the block pins, and the neighbours
+must tolerate a clock that stops during reset.
+
+4 Supply
+========
+
+The supply pins are VDD and VSS straps on TopMetal2 across the block. The
+static IR-drop limit of 3% per rail holds from those pins to every cell, with
+1.5% in the top and 1.5% in the partitions. The drop of the chip grid up to
+the pins comes on top of it.
+
+5 Resets and test
+=================
+
+``rst_n`` and ``presetn`` are asserted asynchronously and may be released at
+any time, because each is synchronized inside. Each must be held low for at
+least 4 pclk cycles and 8 clk_il cycles with both clocks running, because the
+divider and the reset synchronizers only act on clock edges. ``rst_n`` must be
+applied after power-up before any other use, and again after every scan
+exit. ``presetn`` resets only the APB slave and may be applied alone at any
+time.
+
+In shift mode ``scan_en`` and ``test_mode`` are high and clk_il and pclk come
+from the tester at 20 MHz. There are 17 chains on ``scan_in`` and
+``scan_out``. Chains 0 to 15 run on the clk_il family and chain 16 on pclk.
+``scan_en`` and ``test_mode`` must change only while clk_il is stopped, to
+avoid a short divided clock at the scan exit. The SRAMs are disabled in shift
+and their BIST ports are tied off, so the block offers no memory BIST.
+
+6 Configuration
+===============
+
+After ``rst_n`` every line is enabled with the reset profile (N = 240,
+R = 16, Q = 4, I = 16, D = 67, L = 2048). A line's profile is changed in the
+sequence below.
+
+1. Clear the line's bit in LINE_ENABLE.
+2. Write FRAME_CFG, IL_CFG and IL_STEP of the line, with
+   DINV = D\ :sup:`-1` mod I, DSTEP = (D - 1) x DINV and DWRAP = (D - 1) x I.
+3. Set the line's bit in LINE_ENABLE no earlier than 64 clk_il cycles
+   (0.56 us) after it was cleared.
+
+For example, N = 245, R = 16, Q = 8, I = 35, D = 12 and L = 2048 give
+DINV = 3, DSTEP = 33 and DWRAP = 385, so FRAME_CFG = 0x000810F5,
+IL_CFG = 0x08000323 and IL_STEP = 0x01810021.
+
+7 Status
+========
+
+The sign-off status of each level, with every open item and its figure, is
+kept in the README. Views handed over before sign-off come from the best
+routed database and carry the open items listed there.
