@@ -1,0 +1,20 @@
+# ============================================================================
+# rtx_environment.sdc  Block edge and on-chip variation, both levels
+# ============================================================================
+
+# Sourced by every mode's SDC after its clocks and case analysis, and ahead
+# of its port delays, which are measured against these drivers and derates.
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05

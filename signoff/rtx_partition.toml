@@ -1,0 +1,81 @@
+# ============================================================================
+# rtx_partition.toml  Sign-off configuration of the partition
+# ============================================================================
+
+include = "signoff/rtx_partition.limits.toml"
+design  = "designs/rtx_partition.json"
+
+[files]
+synth = "build/rtx_partition/synth/rtx_partition.v"
+odb   = "build/rtx_partition/final/rtx_partition.odb"
+gds   = "build/rtx_partition/final/rtx_partition.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rtx_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rtx_partition_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every port is registered at the partition edge, and the clk_port period is
+# split evenly between the partition and the top's wire and register.
+[[timing.port]]
+name      = ["ptm_*", "rrc_*", "il_*", "cfg_*", "stat_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+# the tester's budget at the top's pins, kept at the partition's pins
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the four chains stitched by the layout flow, after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_port_n"]
+modes  = ["func"]
+reason = "the top's released reset, asserted asynchronously here and released through the partition's own two-stage synchronizer on clk_port"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_port_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every register's reset straight from the pin, timed against clk_port at 20 ns"

@@ -1,0 +1,111 @@
+# ============================================================================
+# rtx_top.toml  Sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/rtx_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/rtx_top/synth/rtx_top.v"
+odb   = "build/rtx_top/final/rtx_top.odb"
+gds   = "build/rtx_top/final/rtx_top.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/rtx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/rtx_top_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The tester uses the scan ports only in shift. In functional mode they keep
+# the shift mode's share of the period, so the chain ends stay timed.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "rtx_partition"
+lef  = "build/rtx_partition/views/rtx_partition.lef"
+gds  = "build/rtx_partition/final/rtx_partition.gds"
+lib  = { slow = "build/rtx_partition/views/rtx_partition_slow.lib", typical = "build/rtx_partition/views/rtx_partition_typ.lib", fast = "build/rtx_partition/views/rtx_partition_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the 17 chains stitched through the partitions by the layout flow, after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous pin, asserted at once and released through the two-stage clk_il synchronizer; the divider's run flag takes it through a plain two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every register's reset straight from the pin, timed against clk_il at 20 ns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "asynchronous pin, released through the two-stage pclk synchronizer of the APB half and taken by a plain two-stage clk_il synchronizer for the handshake's clk_il half"
+
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the pclk reset synchronizer, so the tester drives the APB registers' resets straight from the pin, timed against pclk at 20 ns"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request_q"]
+reason = "four-phase request, held until acknowledged, into a two-stage clk_il synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack_q", "u_apb.armed_q", "u_apb.core_up_q"]
+reason = "acknowledge, armed and core-running levels of the clk_il half, each held for many cycles, into a two-stage pclk synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q"]
+reason = "address, direction and data loaded only while idle and held through the access; the clk_il half uses them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.result_rdata_q", "u_apb.result_error_q"]
+reason = "read result written once per access and held while acknowledge is high; pclk loads it only after the synchronized acknowledge"
