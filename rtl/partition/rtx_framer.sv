@@ -25,6 +25,7 @@ module rtx_framer (
   output logic [1:0]       open_line,
   output logic [1:0]       open_slot,
   output logic [7:0]       open_sid,
+  output logic [3:0][7:0]  next_sid,
   output logic             close_valid,
   output logic [1:0]       close_line,
   output logic [1:0]       close_slot,
@@ -251,6 +252,14 @@ module rtx_framer (
     assign pointer[l] = pointer_value;
     assign stamp[l]   = stamp_value;
     assign sid[l]     = sid_value;
+  end
+
+  // The SID register steps when a DTU closes, so while one is being filled
+  // the SID to be assigned next is one beyond it.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      next_sid[l] = sid[l] + 8'(filling[l]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

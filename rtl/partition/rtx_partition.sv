@@ -195,6 +195,7 @@ module rtx_partition #(
   logic [1:0]       open_line;
   logic [1:0]       open_slot;
   logic [7:0]       open_sid;
+  logic [3:0][7:0]  next_sid;
   logic             close_valid;
   logic [1:0]       close_line;
   logic [1:0]       close_slot;
@@ -208,7 +209,7 @@ module rtx_partition #(
   logic [3:0]       rrc_queue;
   logic [3:0]       rrc_free;
   logic [3:0]       rrc_hold;
-  logic [15:0]      slot_sent;
+  logic [15:0]      slot_held;
   logic [15:0][7:0] slot_sid;
   logic [3:0]       has_ready;
   logic [3:0]       has_queued;
@@ -227,6 +228,7 @@ module rtx_partition #(
     .open_line       (open_line),
     .open_slot       (open_slot),
     .open_sid        (open_sid),
+    .next_sid        (next_sid),
     .close_valid     (close_valid),
     .close_line      (close_line),
     .close_slot      (close_slot),
@@ -238,7 +240,7 @@ module rtx_partition #(
     .rrc_line        (rrc_apply_line),
     .rrc_queue       (rrc_queue),
     .rrc_free        (rrc_free),
-    .slot_sent       (slot_sent),
+    .slot_held       (slot_held),
     .slot_sid        (slot_sid),
     .has_ready       (has_ready),
     .has_queued      (has_queued),
@@ -256,7 +258,7 @@ module rtx_partition #(
     .rrc_valid   (rrc_valid_q),
     .rrc_line    (rrc_line_q),
     .rrc_data    (rrc_data_q),
-    .slot_sent   (slot_sent),
+    .slot_held   (slot_held),
     .slot_sid    (slot_sid),
     .apply       (rrc_apply),
     .apply_line  (rrc_apply_line),
@@ -298,6 +300,7 @@ module rtx_partition #(
     .open_line      (open_line),
     .open_slot      (open_slot),
     .open_sid       (open_sid),
+    .next_sid       (next_sid),
     .close_valid    (close_valid),
     .close_line     (close_line),
     .close_slot     (close_slot),

@@ -11,7 +11,7 @@ module rtx_rrc_decoder (
   input  logic [1:0]       rrc_line,
   input  logic [23:0]      rrc_data,
   // slot table
-  input  logic [15:0]      slot_sent,
+  input  logic [15:0]      slot_held,
   input  logic [15:0][7:0] slot_sid,
   output logic             apply,
   output logic [1:0]       apply_line,
@@ -45,7 +45,7 @@ module rtx_rrc_decoder (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       distance[s] = report_sid - slot_sid[{rrc_line, 2'(s)}];
-      reported[s] = (distance[s][7:3] == 5'd0) && slot_sent[{rrc_line, 2'(s)}];
+      reported[s] = (distance[s][7:3] == 5'd0) && slot_held[{rrc_line, 2'(s)}];
       nack_bit[s] = nack_map[distance[s][2:0]];
       ack_bit[s]  = ack_map[distance[s][2:0]];
       queue[s]    = apply && reported[s] && nack_bit[s];

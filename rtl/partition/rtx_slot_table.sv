@@ -1,5 +1,5 @@
 // ============================================================================
-// rtx_slot_table.sv  Retransmit slot states, sequence IDs and age
+// rtx_slot_table.sv  Retransmit slot states, sequence IDs and ages
 // ============================================================================
 
 module rtx_slot_table (
@@ -12,6 +12,7 @@ module rtx_slot_table (
   input  logic [1:0]      open_line,
   input  logic [1:0]      open_slot,
   input  logic [7:0]      open_sid,
+  input  logic [3:0][7:0] next_sid,
   input  logic            close_valid,
   input  logic [1:0]      close_line,
   input  logic [1:0]      close_slot,
@@ -26,7 +27,7 @@ module rtx_slot_table (
   input  logic [3:0]      rrc_queue,
   input  logic [3:0]      rrc_free,
   // status, slot s of line l at index 4l+s
-  output logic [15:0]      slot_sent,
+  output logic [15:0]      slot_held,
   output logic [15:0][7:0] slot_sid,
   output logic [3:0]       has_ready,
   output logic [3:0]       has_queued,
@@ -43,6 +44,8 @@ module rtx_slot_table (
   localparam logic [2:0] SENDING = 3'd3;
   localparam logic [2:0] SENT    = 3'd4;
   localparam logic [2:0] QUEUED  = 3'd5;
+
+  localparam logic [1:0] HISTORY = 2'd2;
 
   logic [15:0][2:0] state;
   logic [15:0][2:0] state_next;
@@ -87,32 +90,45 @@ module rtx_slot_table (
   // Selection per line
   // ==========================================================================
 
-  logic [3:0] is_free [4];
-  logic [3:0] is_sent [4];
-  logic [3:0] is_queued [4];
-  logic [3:0] is_ready [4];
-  logic [3:0] first_free [4];
-  logic [3:0] oldest_sent [4];
-  logic [3:0] oldest_queued [4];
+  logic [3:0]       is_free [4];
+  logic [3:0]       is_sent [4];
+  logic [3:0]       is_queued [4];
+  logic [3:0]       is_ready [4];
+  logic [3:0]       expired [4];
+  logic [3:0]       aged [4];
+  logic [3:0]       vacant [4];
+  logic [3:0]       first_vacant [4];
+  logic [3:0]       oldest_aged [4];
+  logic [3:0]       oldest_queued [4];
+  logic [15:0][1:0] age;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       for (int s = 0; s < 4; s++) begin
-        is_free[l][s]       = (state[4*l+s] == FREE);
-        is_sent[l][s]       = (state[4*l+s] == SENT);
-        is_queued[l][s]     = (state[4*l+s] == QUEUED);
-        is_ready[l][s]      = (state[4*l+s] == READY);
-        slot_sent[4*l+s]    = is_sent[l][s];
+        is_free[l][s]    = (state[4*l+s] == FREE);
+        is_sent[l][s]    = (state[4*l+s] == SENT);
+        is_queued[l][s]  = (state[4*l+s] == QUEUED);
+        is_ready[l][s]   = (state[4*l+s] == READY);
+        expired[l][s]    = is_sent[l][s] && (slot_sid[4*l+s] == next_sid[l]);
+        aged[l][s]       = is_sent[l][s] && (age[4*l+s] == HISTORY);
+        slot_held[4*l+s] = is_sent[l][s] && !expired[l][s];
       end
 
-      first_free[l]    = is_free[l] & ~(is_free[l] - 4'd1);
-      oldest_sent[l]   = oldest(is_sent[l], older[l]);
+      // A SENT slot that holds the SID about to be assigned again is 255 DTUs
+      // old, so it is reported to the RRC decoder as not held and offered to
+      // the framer like a FREE slot.
+      vacant[l]        = is_free[l] | expired[l];
+      first_vacant[l]  = vacant[l] & ~(vacant[l] - 4'd1);
+      oldest_aged[l]   = oldest(aged[l], older[l]);
       oldest_queued[l] = oldest(is_queued[l], older[l]);
 
+      // A SENT slot is reused only once its age has reached HISTORY, else the
+      // framer stalls. A NACK that arrives within HISTORY transmissions of the
+      // end of its DTU therefore always finds the DTU held.
       has_ready[l]       = |is_ready[l];
       has_queued[l]      = |is_queued[l];
-      open_available[l]  = |is_free[l] || |is_sent[l];
-      open_choice[l]     = (|is_free[l]) ? encode(first_free[l]) : encode(oldest_sent[l]);
+      open_available[l]  = |vacant[l] || |aged[l];
+      open_choice[l]     = (|vacant[l]) ? encode(first_vacant[l]) : encode(oldest_aged[l]);
       start_available[l] = has_queued[l] || has_ready[l];
       start_choice[l]    = has_queued[l] ? encode(oldest_queued[l]) : encode(is_ready[l]);
       start_replay[l]    = has_queued[l];
@@ -123,14 +139,14 @@ module rtx_slot_table (
   // State transitions
   // ==========================================================================
 
-  // A slot still holding the new sequence ID is a record 256 DTUs old; it is
-  // released so that an RRC report can never match two slots.
+  // An expired slot that the framer does not take is freed as the SID is
+  // assigned, so an RRC report can never match two slots.
   logic [15:0] stale;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       stale[i] = open_valid && (open_line == 2'(i / 4)) && (open_slot != 2'(i % 4)) &&
-                 (state[i] == SENT) && (slot_sid[i] == open_sid);
+                 expired[i / 4][i % 4];
     end
   end
 
@@ -200,6 +216,41 @@ module rtx_slot_table (
     end
 
     assign slot_sid[i] = value;
+  end
+
+  // ==========================================================================
+  // Transmission ages
+  // ==========================================================================
+
+  // Every DTU that ends on a line, new or replayed, ages the line's other
+  // slots by one, saturating at HISTORY, and clears the age of its own slot.
+  logic [3:0] age_clk;
+
+  for (genvar l = 0; l < 4; l++) begin : g_age
+    rtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (finish[l]),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk[l])
+    );
+
+    logic [3:0][1:0] value;
+
+    always_ff @(posedge age_clk[l] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          if (finish_slot[l] == 2'(s)) begin
+            value[s] <= 2'd0;
+          end else if (value[s] != HISTORY) begin
+            value[s] <= value[s] + 2'd1;
+          end
+        end
+      end
+    end
+
+    assign age[4*l +: 4] = value;
   end
 
   // ==========================================================================
