@@ -58,7 +58,7 @@ endef
 # ----------------------------------------------------------------------------
 
 $(eval $(call model_check,retransmit,rtx_retransmit,FRAMER_RULE,2,$(MODEL_THREADS),))
-$(eval $(call model_check,scheduler,rtx_scheduler,SCHEDULER_RULE,1,$(MODEL_THREADS),))
+$(eval $(call model_check,scheduler,rtx_scheduler,SCHEDULER_RULE,2,$(MODEL_THREADS),))
 
 # ----------------------------------------------------------------------------
 # Rejected rules, which must fail (one thread gives the shortest trace)
@@ -68,11 +68,20 @@ $(eval $(call model_check,retransmit_any_sent,rtx_retransmit,FRAMER_RULE,0,1,tim
 $(eval $(call model_check,retransmit_oldest_sent,rtx_retransmit,FRAMER_RULE,1,1,timely NACK finds its DTU overwritten))
 $(eval $(call model_check,retransmit_no_expiry,rtx_retransmit,EXPIRY,4,1,framer reuses a SID that is still held))
 $(eval $(call model_check,scheduler_oldest_eligible,rtx_scheduler,SCHEDULER_RULE,0,1,write passes an older read of its address))
+$(eval $(call model_check,scheduler_no_line_check,rtx_scheduler,SCHEDULER_RULE,3,1,two staging writes of one line in a cycle))
+$(eval $(call model_check,scheduler_write_fills_bank,rtx_scheduler,SCHEDULER_RULE,4,1,request passes an older one on its bank))
+$(eval $(call model_check,scheduler_line_blocks,rtx_scheduler,SCHEDULER_RULE,5,1,deadlock))
+$(eval $(call model_check,scheduler_staging_fifo,rtx_scheduler,STAGING_WRITE,0,1,lane byte out of order))
+
+# Rule 1 holds but misses the rate, so it is left out of make model.
+$(eval $(call model_check,scheduler_in_order_reads,rtx_scheduler,SCHEDULER_RULE,1,$(MODEL_THREADS),))
 
 .PHONY: model
 model: model-retransmit model-scheduler \
        model-retransmit_any_sent model-retransmit_oldest_sent model-retransmit_no_expiry \
-       model-scheduler_oldest_eligible
+       model-scheduler_oldest_eligible model-scheduler_no_line_check \
+       model-scheduler_write_fills_bank model-scheduler_line_blocks \
+       model-scheduler_staging_fifo
 
 # Including this file leaves the default goal as it was.
 .DEFAULT_GOAL := $(MODEL_GOAL)

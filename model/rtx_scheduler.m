@@ -15,7 +15,17 @@ const
   MAX_DELAY      : 4;     -- (D - 1)(I - 1)
   BUFFER_LENGTH  : 5;     -- L, largest delay plus one
   TAG_COUNT      : 10;    -- byte count modulo, a multiple of 2L and STAGING_DEPTH
-  SCHEDULER_RULE : 1;     -- 0 oldest eligible request, 1 oldest request if eligible
+
+  -- Grant rule
+  --   0  oldest eligible request of the bank
+  --   1  oldest request of the bank, idle behind a read that is not eligible
+  --   2  oldest request of each bank and of the bypasses, then one read or
+  --      bypass per line, the oldest, with the other banks of the line idle
+  --   3  rule 2 without the line check
+  --   4  rule 2, a bank whose read loses the line check serves its oldest write
+  --   5  rule 2, a line with two or more reads among the candidates gets none
+  SCHEDULER_RULE : 2;
+  STAGING_WRITE  : 1;     -- 1 at the byte's seq, 0 in arrival order
 
 type
   line_t    : 0..LINE_COUNT-1;
@@ -24,6 +34,7 @@ type
   address_t : 0..BUFFER_LENGTH-1;
   branch_t  : 0..BLOCK_LENGTH;
   delay_t   : 0..MAX_DELAY;
+  port_t    : 0..BANK_COUNT;          -- BANK_COUNT is the bypass port
   seq_t     : 0..STAGING_DEPTH-1;
   credit_t  : 0..STAGING_DEPTH;
   tag_t     : 0..TAG_COUNT-1;
@@ -142,10 +153,46 @@ begin
   return !window_full() & in_flight[n] < STAGING_DEPTH;
 end;
 
--- Each bank goes to its oldest pending request, in the order row, column,
--- then write before read of one byte.  A read or bypass is eligible only as
--- the oldest pending read of its line.
-procedure arbitrate(var write_grant : grant_t; var read_grant : grant_t);
+-- Age order is row, then column, then the write before the read of one byte.
+
+function read_port(k : row_t; n : line_t) : port_t;
+begin
+  if window[k].slot[n].bypass then
+    return BANK_COUNT;
+  endif;
+  return bank_of(n, window[k].slot[n].read_address);
+end;
+
+-- True when bank b holds a pending request older than the write (or read)
+-- of slot n in row k.
+function older_on_bank(k : row_t; n : line_t; write : boolean; b : bank_t) : boolean;
+begin
+  for k2 : row_t do
+    for n2 : line_t do
+      if window[k2].valid & window[k2].slot[n2].valid then
+        if k2 < k | (k2 = k & n2 < n) then
+          if window[k2].slot[n2].write_pending
+             & bank_of(n2, window[k2].slot[n2].write_address) = b then
+            return true;
+          endif;
+          if window[k2].slot[n2].read_pending & read_port(k2, n2) = b then
+            return true;
+          endif;
+        elsif k2 = k & n2 = n & !write then
+          if window[k2].slot[n2].write_pending
+             & bank_of(n2, window[k2].slot[n2].write_address) = b then
+            return true;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- Rules 0 and 1.  A read or bypass is eligible only as the oldest pending
+-- read of its line.
+procedure arbitrate_eligible(var write_grant : grant_t; var read_grant : grant_t);
 var
   eligible : grant_t;
   seen     : array [line_t] of boolean;
@@ -201,10 +248,148 @@ begin
   endfor;
 end;
 
+-- Rules 2 to 5.  Each bank, and the bypass port, offers its oldest pending
+-- request as its candidate.
+procedure arbitrate_oldest(var write_grant : grant_t; var read_grant : grant_t);
+var
+  found       : array [port_t] of boolean;
+  first_row   : array [port_t] of row_t;
+  first_line  : array [port_t] of line_t;
+  first_write : array [port_t] of boolean;
+  lost        : array [bank_t] of boolean;
+  reads       : array [line_t] of 0..BANK_COUNT + 1;
+  granted     : array [line_t] of boolean;
+  grant       : boolean;
+  port        : port_t;
+begin
+  for p : port_t do
+    found[p] := false;
+  endfor;
+  for b : bank_t do
+    lost[b] := false;
+  endfor;
+  for n : line_t do
+    reads[n] := 0;
+    granted[n] := false;
+  endfor;
+  for k : row_t do
+    for n : line_t do
+      write_grant[k][n] := false;
+      read_grant[k][n] := false;
+    endfor;
+  endfor;
+
+  -- Candidates
+  for k : row_t do
+    for n : line_t do
+      if window[k].valid & window[k].slot[n].valid then
+        if window[k].slot[n].write_pending then
+          port := bank_of(n, window[k].slot[n].write_address);
+          if !found[port] then
+            found[port] := true;
+            first_row[port] := k;
+            first_line[port] := n;
+            first_write[port] := true;
+          endif;
+        endif;
+        if window[k].slot[n].read_pending then
+          port := read_port(k, n);
+          if !found[port] then
+            found[port] := true;
+            first_row[port] := k;
+            first_line[port] := n;
+            first_write[port] := false;
+            reads[n] := reads[n] + 1;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+
+  -- Line check on read and bypass candidates, oldest first
+  for k : row_t do
+    for n : line_t do
+      if window[k].valid & window[k].slot[n].valid & window[k].slot[n].read_pending then
+        port := read_port(k, n);
+        if !first_write[port] & first_row[port] = k & first_line[port] = n then
+          if SCHEDULER_RULE = 3 then
+            grant := true;
+          elsif SCHEDULER_RULE = 5 then
+            grant := reads[n] = 1;
+          else
+            grant := !granted[n];
+          endif;
+          read_grant[k][n] := grant;
+          granted[n] := true;
+          if !grant & port != BANK_COUNT then
+            lost[port] := true;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endfor;
+
+  -- Write candidates
+  for b : bank_t do
+    if found[b] & first_write[b] then
+      write_grant[first_row[b]][first_line[b]] := true;
+    elsif SCHEDULER_RULE = 4 & lost[b] then
+      grant := false;
+      for k : row_t do
+        for n : line_t do
+          if !grant & window[k].valid & window[k].slot[n].valid & window[k].slot[n].write_pending
+             & bank_of(n, window[k].slot[n].write_address) = b then
+            write_grant[k][n] := true;
+            grant := true;
+          endif;
+        endfor;
+      endfor;
+    endif;
+  endfor;
+end;
+
+procedure arbitrate(var write_grant : grant_t; var read_grant : grant_t);
+begin
+  if SCHEDULER_RULE <= 1 then
+    arbitrate_eligible(write_grant, read_grant);
+  else
+    arbitrate_oldest(write_grant, read_grant);
+  endif;
+end;
+
 procedure clear_stage(var s : stage_t);
 begin
   undefine s;
   s.valid := false;
+end;
+
+procedure clear_entry(var e : entry_t);
+begin
+  undefine e;
+  e.filled := false;
+end;
+
+-- Staging write of one byte, at its seq or, in the rejected form, behind the
+-- bytes already held.
+procedure write_staging(s : stage_t);
+var
+  held  : 0..STAGING_DEPTH;
+  entry : seq_t;
+begin
+  if STAGING_WRITE = 1 then
+    entry := s.seq;
+  else
+    held := 0;
+    for e : seq_t do
+      if staging[s.line][e].filled then
+        held := held + 1;
+      endif;
+    endfor;
+    entry := (head[s.line] + held) % STAGING_DEPTH;
+  endif;
+  assert !staging[s.line][entry].filled "staging entry overwritten";
+  staging[s.line][entry].filled := true;
+  staging[s.line][entry].tag := s.tag;
 end;
 
 procedure clear_request(var r : request_t);
@@ -241,8 +426,7 @@ begin
       undefine memory[n][a].lap;
     endfor;
     for e : seq_t do
-      staging[n][e].filled := false;
-      undefine staging[n][e].tag;
+      clear_entry(staging[n][e]);
     endfor;
     head[n] := 0;
     pop_tag[n] := 0;
@@ -293,6 +477,20 @@ ruleset arrivals : input_t; pops : input_t do
     -- Grants from the registered window
     arbitrate(write_grant, read_grant);
 
+    -- Bank order, which rule 0 gives up by design
+    for k : row_t do
+      for n : line_t do
+        if SCHEDULER_RULE != 0 & write_grant[k][n] then
+          assert !older_on_bank(k, n, true, bank_of(n, window[k].slot[n].write_address))
+                 "request passes an older one on its bank";
+        endif;
+        if SCHEDULER_RULE != 0 & read_grant[k][n] & !window[k].slot[n].bypass then
+          assert !older_on_bank(k, n, false, bank_of(n, window[k].slot[n].read_address))
+                 "request passes an older one on its bank";
+        endif;
+      endfor;
+    endfor;
+
     -- Same-address order
     for k : row_t do
       for n : line_t do
@@ -317,8 +515,7 @@ ruleset arrivals : input_t; pops : input_t do
     for n : line_t do
       if pop[n] then
         assert staging[n][head[n]].tag = pop_tag[n] "lane byte out of order";
-        staging[n][head[n]].filled := false;
-        undefine staging[n][head[n]].tag;
+        clear_entry(staging[n][head[n]]);
         head[n] := (head[n] + 1) % STAGING_DEPTH;
         pop_tag[n] := (pop_tag[n] + 1) % TAG_COUNT;
         in_flight[n] := in_flight[n] - 1;
@@ -333,7 +530,6 @@ ruleset arrivals : input_t; pops : input_t do
       if readback[b].valid then
         assert !staged[readback[b].line] "two staging writes of one line in a cycle";
         staged[readback[b].line] := true;
-        assert !staging[readback[b].line][readback[b].seq].filled "staging entry overwritten";
         if readback[b].source_written then
           source := (readback[b].tag + TAG_COUNT
                      - branch_of(readback[b].tag) * DEPTH_STEP)
@@ -341,17 +537,14 @@ ruleset arrivals : input_t; pops : input_t do
           expected := lap_of(source);
           assert readback[b].data_valid & readback[b].lap = expected "read returns the wrong byte";
         endif;
-        staging[readback[b].line][readback[b].seq].filled := true;
-        staging[readback[b].line][readback[b].seq].tag := readback[b].tag;
+        write_staging(readback[b]);
       endif;
     endfor;
     for n : line_t do
       if bypass_readback[n].valid then
         assert !staged[n] "two staging writes of one line in a cycle";
         staged[n] := true;
-        assert !staging[n][bypass_readback[n].seq].filled "staging entry overwritten";
-        staging[n][bypass_readback[n].seq].filled := true;
-        staging[n][bypass_readback[n].seq].tag := bypass_readback[n].tag;
+        write_staging(bypass_readback[n]);
       endif;
     endfor;
 
