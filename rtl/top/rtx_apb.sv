@@ -222,22 +222,26 @@ module rtx_apb (
   // A request is served only after it has been seen low since this half's
   // reset ended, so a request left over from before presetn is never served.
   logic access_q;
+  logic read_q;
   logic start;
+  logic hold_il_clk;
   logic result_clk;
 
-  assign start = armed_q & request_il & ~ack_q & ~access_q;
+  assign start = armed_q & request_il & ~ack_q & ~access_q & ~read_q;
 
   always_ff @(posedge clk_il) begin
     if (!preset_il_n) begin
       armed_q  <= 1'b0;
       access_q <= 1'b0;
+      read_q   <= 1'b0;
       ack_q    <= 1'b0;
     end else begin
       if (!request_il) begin
         armed_q <= 1'b1;
       end
       access_q <= start;
-      if (access_q) begin
+      read_q   <= access_q;
+      if (read_q) begin
         ack_q <= 1'b1;
       end else if (!request_il) begin
         ack_q <= 1'b0;
@@ -245,16 +249,40 @@ module rtx_apb (
     end
   end
 
-  logic access_error;
+  // held access copied into clk_il flops, so the register decode and read
+  // multiplexer are clk_il paths and only this copy crosses from pclk
+  logic [11:0] addr_il_q;
+  logic        write_il_q;
+  logic [31:0] wdata_il_q;
 
-  assign access_error = ~reg_mapped | (write_q & ~reg_writable);
-  assign reg_write    = access_q & preset_il_n & core_up_q & write_q & ~access_error;
-  assign reg_addr  = addr_q;
-  assign reg_wdata = wdata_q;
+  rtx_clock_gate u_gate_hold_il (
+    .clk         (clk_il),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_il_clk)
+  );
+
+  always_ff @(posedge hold_il_clk) begin
+    addr_il_q  <= addr_q;
+    write_il_q <= write_q;
+    wdata_il_q <= wdata_q;
+  end
+
+  logic access_error;
+  logic error_q;
+
+  assign access_error = ~reg_mapped | (write_il_q & ~reg_writable);
+  assign reg_write    = access_q & preset_il_n & core_up_q & write_il_q & ~access_error;
+  assign reg_addr     = addr_il_q;
+  assign reg_wdata    = wdata_il_q;
+
+  always_ff @(posedge clk_il) begin
+    error_q <= access_error;
+  end
 
   rtx_clock_gate u_gate_result (
     .clk         (clk_il),
-    .enable      (access_q),
+    .enable      (read_q),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -263,7 +291,7 @@ module rtx_apb (
   always_ff @(posedge result_clk) begin
     if (core_up_q) begin
       result_rdata_q <= reg_rdata;
-      result_error_q <= access_error;
+      result_error_q <= error_q;
     end else begin
       result_rdata_q <= 32'd0;
       result_error_q <= 1'b1;

@@ -257,17 +257,29 @@ module rtx_registers #(
   // Read data
   // ==========================================================================
 
+  // The read multiplexer spans the whole register file, so its result is
+  // registered here and the APB half takes it one cycle later.
+  logic [31:0] read_value;
+
   always_comb begin
     if (line_region) begin
-      reg_rdata = line_rdata[line];
+      read_value = line_rdata[line];
     end else if (hit_id) begin
-      reg_rdata = ID_VALUE;
+      read_value = ID_VALUE;
     end else if (hit_enable) begin
-      reg_rdata = {16'd0, line_enable_q};
+      read_value = {16'd0, line_enable_q};
     end else if (hit_params) begin
-      reg_rdata = PARAMS_VALUE;
+      read_value = PARAMS_VALUE;
     end else begin
-      reg_rdata = 32'd0;
+      read_value = 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk_il or negedge rst_il_n) begin
+    if (!rst_il_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= read_value;
     end
   end
 
