@@ -222,17 +222,19 @@ module rtx_apb (
   // A request is served only after it has been seen low since this half's
   // reset ended, so a request left over from before presetn is never served.
   logic access_q;
+  logic select_q;
   logic read_q;
   logic start;
   logic hold_il_clk;
   logic result_clk;
 
-  assign start = armed_q & request_il & ~ack_q & ~access_q & ~read_q;
+  assign start = armed_q & request_il & ~ack_q & ~access_q & ~select_q & ~read_q;
 
   always_ff @(posedge clk_il) begin
     if (!preset_il_n) begin
       armed_q  <= 1'b0;
       access_q <= 1'b0;
+      select_q <= 1'b0;
       read_q   <= 1'b0;
       ack_q    <= 1'b0;
     end else begin
@@ -240,7 +242,8 @@ module rtx_apb (
         armed_q <= 1'b1;
       end
       access_q <= start;
-      read_q   <= access_q;
+      select_q <= access_q;
+      read_q   <= select_q;
       if (read_q) begin
         ack_q <= 1'b1;
       end else if (!request_il) begin
@@ -277,7 +280,9 @@ module rtx_apb (
   assign reg_wdata    = wdata_il_q;
 
   always_ff @(posedge clk_il) begin
-    error_q <= access_error;
+    if (access_q) begin
+      error_q <= access_error;
+    end
   end
 
   rtx_clock_gate u_gate_result (

@@ -69,6 +69,33 @@ module rtx_registers #(
   assign reg_mapped   = hit_id | hit_enable | hit_params | line_region;
   assign reg_writable = hit_enable | (line_region & (field <= 3'd2));
 
+  // read selects registered beside the register file, so the address wires
+  // from the APB slave and the read multiplexer fall in separate cycles
+  logic [3:0] read_line_q;
+  logic [2:0] read_field_q;
+  logic       read_line_region_q;
+  logic       read_id_q;
+  logic       read_enable_q;
+  logic       read_params_q;
+
+  always_ff @(posedge clk_il or negedge rst_il_n) begin
+    if (!rst_il_n) begin
+      read_line_q        <= 4'd0;
+      read_field_q       <= 3'd0;
+      read_line_region_q <= 1'b0;
+      read_id_q          <= 1'b0;
+      read_enable_q      <= 1'b0;
+      read_params_q      <= 1'b0;
+    end else begin
+      read_line_q        <= line;
+      read_field_q       <= field;
+      read_line_region_q <= line_region;
+      read_id_q          <= hit_id;
+      read_enable_q      <= hit_enable;
+      read_params_q      <= hit_params;
+    end
+  end
+
   // ==========================================================================
   // Line enable
   // ==========================================================================
@@ -240,7 +267,7 @@ module rtx_registers #(
 
     // read data of this line
     always_comb begin
-      case (field)
+      case (read_field_q)
         3'd0:    line_rdata[n] = {12'd0, q_q, 3'd0, r_q, n_q};
         3'd1:    line_rdata[n] = {4'd0, l_q, dinv_q, i_q};
         3'd2:    line_rdata[n] = {4'd0, dwrap_q, 4'd0, dstep_q};
@@ -258,17 +285,17 @@ module rtx_registers #(
   // ==========================================================================
 
   // The read multiplexer spans the whole register file, so its result is
-  // registered here and the APB half takes it one cycle later.
+  // registered here and the APB half takes it two cycles after the address.
   logic [31:0] read_value;
 
   always_comb begin
-    if (line_region) begin
-      read_value = line_rdata[line];
-    end else if (hit_id) begin
+    if (read_line_region_q) begin
+      read_value = line_rdata[read_line_q];
+    end else if (read_id_q) begin
       read_value = ID_VALUE;
-    end else if (hit_enable) begin
+    end else if (read_enable_q) begin
       read_value = {16'd0, line_enable_q};
-    end else if (hit_params) begin
+    end else if (read_params_q) begin
       read_value = PARAMS_VALUE;
     end else begin
       read_value = 32'd0;
