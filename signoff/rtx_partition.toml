@@ -54,6 +54,10 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# the partition is tested where it stands, in the top's bench, which holds the banks too
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -1,0 +1,359 @@
+.. ============================================================================
+.. verification.rst  Cistus-RTX testbench and test plan
+.. ============================================================================
+
+===============================
+Cistus-RTX testbench and plan
+===============================
+
+1 Testbench
+===========
+
+``tb/rtx_tb.sv`` is the self-checking testbench of ``rtx_top``. It drives and
+reads the top ports only, and plays every neighbour of the block: the PTM-TC
+source on the west port, the modulator on the east lanes, the far-end
+receiver that deinterleaves each line and sends RRC words, and the APB
+master. Expected data comes from the bench's own arithmetic, which is checked
+at the start of every run against vectors that the reference model
+``model/rtx_model.py`` wrote into ``tests/cases/``. The bench has no
+hierarchical reference into the design, no DPI, writes no file and overrides
+no parameter. ``tb/rtx_tb_pkg.sv`` holds its GF(256), profile and register map
+helpers. The partition is tested where it stands, as ``dut.u_partition0`` to
+``dut.u_partition3`` of this bench. Its configuration
+(``designs/rtx_partition.json``) gives every run ``+period_of=clk_port`` as
+well, because the sign-off command then passes the clk_port period as
+``+period_ns``, and the bench runs clk_il at half that period.
+
+Every run is chosen by ``+test=NAME``, has its own watchdog, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Random choices use ``$urandom``, seeded by
+``+seed=N`` when given, and every check holds for any seed. Two options help
+to narrow a failure: ``+trace=L`` prints every DTU start, DTU, RRC word and
+the first 48 bytes of line L, and ``+lines=MASK`` (hexadecimal) enables only
+the given lines in ``profiles``.
+
+The sign-off command builds the bench with its own cell and SRAM models. A
+local Verilator build adds ``tb/sim_cells.sv`` and the kit's models
+``RM_IHPSG13_1P_2048x64_c2_bm_bist.v``, ``RM_IHPSG13_1P_512x64_c2_bm_bist.v``
+and ``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` with ``FUNCTIONAL`` defined,
+and uses ``--binary --timing --timescale 1ns/1ps``.
+
+1.1 Port timing
+---------------
+
+All stimulus is driven, and all outputs are sampled, at the falling edge of
+the port's own clock, so that nothing races a rising edge. A word on the west
+port is offered only for a line whose ``ptm_ready`` bit is high in that
+``ptm_clk`` cycle, and is therefore accepted. Lane requests are matched to
+the answer two ``lane_clk`` falling edges later, which is the request sampled
+at one rising edge and answered at the next. APB accesses start their setup
+phase while ``pclk`` is low, so an access can begin in the first ``pclk``
+cycle after a reset.
+
+1.2 Power-on
+------------
+
+Two-state simulation starts every register at 0, the reset synchronizers
+included, so an asynchronous reset that is already low never sees a falling
+edge. Every run therefore starts with both resets high for 24 clk_il cycles,
+which releases the synchronizers, and then asserts ``rst_n`` and ``presetn``
+together for 14 clk_il cycles (more than the specification's 8 clk_il and
+4 ``pclk`` cycles). No output is judged before this reset. Both resets are
+released with ``pclk`` low and at least 0.5 ns from any clk_il edge.
+
+1.3 Source
+----------
+
+Each line has its own payload stream, a hash of the line number, the byte
+offset and a per-run seed, so that the far end can recompute any byte. The
+stream is cut into packets of 1 to 400 bytes with ``ptm_sop``, ``ptm_eop``
+and ``ptm_empty``. The source serves lines round-robin among those that are
+ready, or gives one line priority in the burst case. A run can also give a
+line a byte budget, after which its source stops.
+
+1.4 Far end
+-----------
+
+The far end keeps, per line, the stream of strobed lane bytes since the line
+started, so output byte *t* is the *t*-th strobe. It deinterleaves by the
+VDSL2 delay rule alone: input byte *u* is the output byte at position
+*u* + (D - 1)(*u* mod I). It never uses DINV, DSTEP or DWRAP, so an error in
+the address generator's arithmetic is not repeated in the check. The
+deinterleaved bytes are cut into codewords of N bytes, whose R check bytes
+are recomputed, and Q codewords give one DTU of Q x K bytes.
+
+The first byte of every DTU has no delay (its position is a multiple of
+N, hence of I), so the far end sees each DTU's SID as the DTU starts and
+classes it as new or replay at once. It then checks:
+
+- a new DTU has the next SID of the line (the first DTU of a line sets the
+  base), a timestamp not below the previous one, LEN within Q x K - 5, idle
+  bytes of 0x00, and a payload equal to the source's bytes in order;
+- every DTU's timestamp, checked as soon as its bytes 1 and 2 are
+  deinterleaved, is not ahead of the clk_port count since ``rst_n`` was
+  released (with a margin of 64 cycles);
+- a replay has the SID of a DTU that the far end NACKed, and equals the
+  original DTU in SID, TS, LEN and digest;
+- every NACK either brings a replay or is counted in ``NACK_DROP_COUNT``.
+
+1.5 Replay rule at the lanes
+----------------------------
+
+A NACK that the far end sends while its DTU is certainly still held (the
+framer has not yet started the third new DTU after it, with a margin of 24
+bytes for staging) must be replayed. The far end notes the line's output
+position *t* when the RRC word is driven. From output byte *t* + 56 on, the
+next DTU boundary must carry that replay, or an older queued one. The margin
+covers 16 staged bytes, two lane cycles of capture and routing, and the
+16 clk_port cycles of replay latency at two bytes per cycle. This checks at
+the lanes that the replay starts at the first DTU boundary that the latency
+bound allows. A NACK that may meet a reused slot is accepted with either
+outcome, and is counted as dropped when a new DTU passes its boundary.
+
+1.6 Counters
+------------
+
+At the end of a run the bench stops its RRC words, the source and the lane
+requests, waits 300 clk_il cycles, and reads all five counters of every line.
+With the lanes stopped, a line has sent at most 16 bytes beyond the last
+strobe (its credits), so at most one DTU start is unseen. The checks are
+listed below.
+
+===================  =========================================================
+Counter              Accepted range
+===================  =========================================================
+``DTU_COUNT``        new DTU starts seen, plus one if a DTU boundary lies in
+                     the next 17 output bytes
+``REPLAY_COUNT``     replay starts seen, plus one in the same case
+``NACK_DROP_COUNT``  NACKs known to be dropped, plus NACKs still unresolved
+``UNDERFLOW_COUNT``  requests without a strobe on an enabled line, plus those
+                     within 8 lane cycles of a reset or an enable change
+``PACKET_COUNT``     words with ``ptm_sop`` sent since ``rst_n``, exactly
+===================  =========================================================
+
+1.7 Clocks
+----------
+
+The bench counts ``ptm_clk`` and ``lane_clk`` rising edges and checks them at
+every clk_il falling edge. Every divided-clock edge must coincide with a
+clk_il rising edge and last exactly the clk_il high phase. In operation
+``ptm_clk`` pulses every second and ``lane_clk`` every fourth clk_il cycle,
+and every ``lane_clk`` pulse comes with a ``ptm_clk`` pulse. After ``rst_n``
+falls, pulses are allowed on the first two clk_il edges only (the divider's
+two-stage synchronizer). After ``rst_n`` rises, the first pulse of both
+clocks must come together on the third clk_il edge, and after ``test_mode``
+falls, on the first. While ``test_mode`` is high both clocks must pass every
+clk_il edge. While ``rst_n`` is low, ``ptm_ready`` and ``lane_strobe`` must be
+low.
+
+1.8 Self-check against the model
+--------------------------------
+
+Every run first reads the model's vectors, listed below, and compares the
+bench's arithmetic with them. The vectors are written by
+``python3 model/rtx_model.py --cases tests/cases``, and
+``python3 model/rtx_model.py --check`` checks the model itself: zero RS
+syndromes, the delay-rule interleaver against the incremental address
+generator with a circular buffer of L bytes, and the deinterleaver as the
+inverse of both.
+
+=========================  =====================================================
+File                       Checks
+=========================  =====================================================
+``rs_codewords.hex``       RS check bytes for R = 0 to 16, N = 32 to 255,
+                           odd and even K
+``il_profiles.hex``        DINV, DSTEP and DWRAP for twelve (I, D, L)
+``il_order_i16_d67.hex``   deinterleaver against the model's output order,
+                           reset profile
+``il_order_i35_d12.hex``   the same for I = 35, D = 12
+``il_order_i16_d137.hex``  the same for the largest delay, 2040 bytes
+``il_order_i3_d2.hex``     the same for the smallest non-zero delay
+``dtu_stream.hex``         RS path and header fields of three encoded DTUs
+=========================  =====================================================
+
+2 Runs
+======
+
+The runs are listed below. Review findings are numbered as in the design
+review (P1 to P12 for the plan, S1 to S5 for the second reading). Cycle
+counts are clk_il cycles of simulated time.
+
+===============  ================================================  ==================  ========
+Run              Purpose                                           Covers              Cycles
+===============  ================================================  ==================  ========
+``workload``     sustained rate, 16 lines in phase                 P1, P3              33,000
+``staggered``    staggered starts on I = 35, D = 12                S3                  29,000
+``profiles``     16 mixed profiles, smallest and largest delays    P6, S1, S3          27,000
+``nack``         NACK against slot reuse, late and invalid NACKs   P2, S2              24,000
+``rates``        one line's burst, mixed lane rates                P4, P5              24,000
+``reset``        ``rst_n`` alone, scan exit, earliest strobes      P8, P9, S5          24,000
+``presetn``      ``presetn`` alone in traffic and in access        P7, S4              11,000
+``registers``    register map, reset values, error responses       none                12,000
+===============  ================================================  ==================  ========
+
+The cycle counts include the power-on sequence and the counter reads. The
+eight runs take about 30 s together in RTL simulation with Verilator.
+
+Every traffic run also checks, on every line, the deinterleaved stream, the
+RS check bytes, the DTU fields, the payload order, every replay, the replay
+rule of section 1.5 and the counters of section 1.6.
+
+2.1 workload
+------------
+
+All 16 lines keep the reset profile (N = 240, R = 16, Q = 4, I = 16, D = 67,
+L = 2048) and are released by one reset, so they run in phase. Every lane
+requests a byte in every lane_clk cycle, the source keeps every line
+backlogged, and the far end NACKs 20% of new DTUs and acknowledges the rest,
+with the ACK map repeating earlier acknowledgments. Lane bytes are counted
+from 3,000 to 31,000 clk_il cycles after reset, and the run prints
+``FIGURE bytes_per_kcycle`` (lane bytes per 1000 clk_il cycles), against the
+specification's 3130. Each line must deliver at least three new DTUs, two of
+them full.
+
+2.2 staggered
+-------------
+
+All lines use N = 245, R = 16, Q = 4, I = 35, D = 12, L = 2048. Before the
+lanes run freely, lane *k* takes exactly 245 - 35 x (3*k* mod 8) bytes, so that
+line *k* runs 35 x (3*k* mod 8) bytes behind the line ahead. With the plain
+(address + line) mod 8 mapping, this puts all 16 lines on one bank at every
+moment. The run then measures 22,000 cycles and prints
+``FIGURE staggered_bytes_per_kcycle``. K = 229 is odd, so the single-byte
+path of the encoder runs too.
+
+2.3 profiles
+------------
+
+Every line has its own profile, listed below, and the lines are enabled in
+four groups 400 cycles apart. Each line gets a payload budget that it can
+drain before the end, the run drains all lines and checks that every payload
+byte arrived. It prints ``FIGURE mixed_bytes_per_kcycle`` for information.
+
+====  ===  ==  =  ===  ===  ====  ===================================
+Line  N    R   Q  I    D    L     Case
+====  ===  ==  =  ===  ===  ====  ===================================
+0     240  16  4  16   67   2048  reset profile
+1     245  16  4  35   12   2048  I = 35, D = 12 (S1)
+2     240  16  2  16   137  2041  largest delay 2040, L one above it
+3     40   4   2  5    1    16    no delay, every byte bypasses
+4     32   16  1  1    1    2048  I = 1, smallest DTU (Q x K = 16)
+5     255  16  8  3    2    3     smallest L, Q x K = 1912
+6     64   0   3  2    3    3     R = 0, smallest L
+7     255  2   1  255  2    2048  I = N = 255, odd K
+8     200  12  2  8    3    64
+9     240  10  3  48   43   2048  delay 1974
+10    240  14  5  60   7    2048
+11    96   6   7  32   5    125   L one above the largest delay
+12    35   8   8  35   12   375   I = N, L one above the largest delay
+13    255  0   8  1    1    32    largest DTU, 2040 bytes
+14    240  0   2  16   67   2048  R = 0 on the reset interleaver
+15    235  16  4  47   44   2048  odd K, delay 1978
+====  ===  ==  =  ===  ===  ====  ===================================
+
+2.4 nack
+--------
+
+All lines use N = 32, Q = 1 and no interleaver delay, so a line starts a DTU
+every 32 lane bytes. R is 2*l* mod 18 for line *l*, so every partition encodes
+four different R. In each partition the lines have these roles:
+
+- Local lines 0 and 1 send no acknowledgment, so the framer reuses the oldest
+  sent slot when it starts the fourth new DTU after it. Every fifth new DTU
+  *m*, they NACK DTU *m* - 2 when the output reaches the end of DTU *m* minus
+  an offset swept from -8 to +40 bytes. This moves the NACK across the moment
+  at which the framer takes that DTU's slot. Either outcome is correct, and
+  the run requires both to occur.
+- Local line 2 sends no acknowledgment and NACKs DTUs six and four to seven
+  DTUs old (all four in one RRC word), and a SID 40 ahead. All must be dropped
+  and counted.
+- Local line 3 repeats a cycle of six DTUs: a NACK of a held DTU with the bit
+  set in both maps, followed at once by a second NACK of it (dropped, the slot
+  is queued); an ACK; a NACK of the DTU acknowledged before (dropped); no
+  report; one RRC word that NACKs the last two DTUs, which are replayed oldest
+  first; an ACK that repeats the earlier acknowledgments.
+
+Every line must deliver at least 20 new DTUs, and each local line 3 at least
+three replays of held DTUs. Since every byte bypasses the banks, the run
+prints ``FIGURE bypass_bytes_per_kcycle``, measured over 15,000 cycles, for
+information.
+
+2.5 rates
+---------
+
+All lines use N = 120, Q = 2, I = 8, D = 9, L = 128, with R from 0 to 16
+(2 x ((*l* + 5) mod 9) for line *l*). In each partition
+the first lane requests one byte in 11 lane cycles (about 20 Mb/s) and the
+other three request 7 in 9 (about 180 Mb/s). Line 0 has priority at the
+source and an endless burst, so its ready bit stays low most of the time, and
+the source also offers words for line 0 while its ready bit is low, which
+must not be accepted. After 600 payload bytes per line, no fast lane may see
+an underflow and every new DTU of a fast line must be full, which shows that
+its payload rate was held.
+
+2.6 reset
+---------
+
+Lane requests stay high from time zero and through every reset. The run
+writes ``LINE_ENABLE`` in the first ``pclk`` cycle after ``rst_n`` rises (either
+the write completes or it ends with ``apb_slverr`` and writes nothing), and
+measures the earliest strobe and ready after reset and after line 15 is
+enabled on a short profile. After about 8,000 cycles of traffic, 48 RRC words
+(NACKs of SIDs ahead of the line) are queued, and ``rst_n`` alone falls twelve
+lane cycles later, while they are being sent, for 40 clk_il cycles. An APB
+write during the reset must end with ``apb_slverr``. A word caught in flight
+must not be acted on after the reset, which the counter check shows. The
+clock checks of section 1.7 hold throughout. An APB read follows in the first
+``pclk`` cycle after release, the registers must hold their reset values, and
+every line must deliver a complete DTU within 10,500 cycles, with a timestamp
+counted from the new release. The run then enters scan mode (``scan_en`` and
+``test_mode`` high) for 20 cycles, leaves it, checks the restart of the
+divided clocks, resets and runs traffic for 10,500 cycles again, with the same
+checks.
+
+The run prints the ``EARLIEST`` lines in edges of the forwarded clock. After
+a reset, edge 1 is the first common edge. After a line enable, edge 1 is the
+first edge after the ``pclk`` edge at which the enabling write ends with
+``apb_ready``, and a ready bit that rises before that edge gives 0 or a negative
+number. Strobe figures name the ``lane_clk`` edge that drives the first
+strobe, ready figures the ``ptm_clk`` edge that drives the first high
+``ptm_ready`` bit.
+
+2.7 presetn
+-----------
+
+Lines 0 to 14 carry traffic on the reset profile, and line 15 is disabled so
+that its ``FRAME_CFG`` can be written. Ten times, an access is started
+(writes of new values to that register, and reads) and ``presetn`` falls
+3 to 90 ns into it, for six ``pclk`` cycles. An access starts in the first
+``pclk`` cycle after each release. The register must hold the old or the new
+value whole, must keep a value written afterwards (a cut write is never
+completed later), and ``LINE_ENABLE``, the configuration and the counters must
+be unaffected. ``apb_ready`` must stay low while ``presetn`` is low.
+
+2.8 registers
+-------------
+
+With the lanes idle the run reads every register after reset: ``ID``,
+``LINE_ENABLE``, ``PARAMS`` (``LOOKAHEAD`` from 6 to 12, ``STAGING_DEPTH`` 16), all
+configuration reset values, ``DTU_COUNT`` of 1 (the first DTU starts on the
+first credits) and the other counters at 0. It checks ``apb_slverr`` on writes
+to read-only registers and on unmapped addresses, that such writes change
+nothing, that unused bits read 0, and distinct values in every line's
+registers to catch address aliasing. It checks that requests on a disabled
+line count no underflow, that ``PACKET_COUNT`` follows the source, and that
+accesses during ``rst_n`` end with ``apb_slverr`` and write nothing.
+
+3 Not covered
+=============
+
+The following are not checked by this testbench:
+
+- the replay latency at the partition port itself, which the partition's own
+  assertion checks; the bench checks only its consequence at the lanes;
+- the content of DTUs in flight when a line is disabled; the bench drains a
+  line before disabling it in traffic;
+- payload completeness at the end of ``workload`` and ``staggered``, whose
+  drain would take longer than the run (the order is checked, and
+  completeness is checked in ``profiles``, ``nack`` and ``rates``);
+- counter wrap at 65,536;
+- scan chains, which the RTL does not stitch.
