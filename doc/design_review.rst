@@ -43,8 +43,8 @@ met, and medium where repair cost grows.
      - critical
      - Every slot records its SID and state. The framer never takes a QUEUED
        or SENDING slot and stalls instead, so a queued replay always finds its
-       DTU.
-     - ``model/rtx_retransmit.m``. ``+test=nack`` with a NACK arriving as the
+       DTU. Slot reuse follows rule C (specification, section 5.4).
+     - ``make model-retransmit``. ``+test=nack`` with a NACK arriving as the
        framer is about to take the slot.
    * - P3
      - Reads complete out of order. Byte *j* of a line waits on a busy bank
@@ -52,8 +52,11 @@ met, and medium where repair cost grows.
        leaves first.
      - critical
      - Each read carries a per-line sequence number and staging is written at
-       that index. A line's reads and bypasses are also granted in age order.
-     - In-order payload check of ``+test=workload``. ``model/rtx_scheduler.m``.
+       that index. At most one read or bypass of a line is granted per cycle,
+       so a line has at most one staging write per cycle, and its reads may
+       complete out of order.
+     - In-order payload check of every traffic run. ``make model-scheduler``
+       and ``make model-scheduler_staging_fifo``.
    * - P4
      - One ``ptm_ready`` for all lines. A 24 KB burst for line 0 fills its
        partition, the single ready bit stays low for about 1.2 ms, and the
@@ -61,7 +64,7 @@ met, and medium where repair cost grows.
      - serious
      - ``ptm_ready[15:0]``, registered, one bit per line, with an ingress FIFO
        of 8 words per line covering the ready round trip.
-     - ``+test=burst``, other lines' payload rate held during one line's
+     - ``+test=rates``, fast lines' payload rate held during line 0's
        burst.
    * - P5
      - One ingress FIFO for four lines. With line 0 at 20 Mb/s and lines 1 to 3 at
@@ -70,7 +73,7 @@ met, and medium where repair cost grows.
      - serious
      - Per-line credits equal to the free staging entries. A byte enters the
        FIFO only with a credit, so its head never waits.
-     - ``+test=mixed_rates``, no underflow on the fast lanes.
+     - ``+test=rates``, no underflow on the fast lanes.
    * - P6
      - Same-address order and addressing not stated. A zero-delay byte reads
        the address it writes in the same request, and reading first returns
@@ -80,7 +83,7 @@ met, and medium where repair cost grows.
      - Addressing stated. A zero-delay byte bypasses the banks. Accesses to
        one address keep their age order, because a bank always serves its
        oldest request.
-     - ``model/rtx_scheduler.m``. ``+test=profiles`` with the smallest and
+     - ``make model-scheduler``. ``+test=profiles`` with the smallest and
        largest delays.
    * - P7
      - ``presetn`` alone completes an access it cut. It falls after the clk_il
@@ -110,8 +113,8 @@ met, and medium where repair cost grows.
      - serious
      - Both enables are gated by the synchronized run signal, so the divided
        clocks stop in reset and restart together on the first common edge.
-     - ``+test=reset`` counting divided-clock pulses during reset.
-       ``+test=scan_exit``.
+     - ``+test=reset`` counting divided-clock pulses during reset and
+       checking the first edge after the scan exit.
    * - P10
      - Core sizes left no room for growth. The top's table gave 50.5% against
        50%, and the partition 51.8% before the clock tree and repairs, which
@@ -119,7 +122,7 @@ met, and medium where repair cost grows.
      - high
      - Sizing from 1.2 times the estimated cell area: partitions of
        1.74 x 1.60 mm, a row of 7.08 mm and a top core of 7.14 x 3.57 mm,
-       redone from the first synthesis.
+       redone from the first synthesis (specification, section 9.1).
      - The flow's utilization and channel check on the placed and final
        layouts.
    * - P11
@@ -180,9 +183,10 @@ for the plan, and each is entered below in the same form.
        without user data.
      - critical
      - At most one complete unsent DTU per line besides the one being sent.
-       A new DTU takes a FREE slot, else the oldest SENT one, so two sent DTUs
-       are always kept.
-     - ``model/rtx_retransmit.m``. ``+test=nack`` with a realistic NACK delay.
+       A new DTU takes a FREE slot, else the oldest SENT slot whose DTU has
+       been followed by two ended transmissions of its line (rule C).
+     - ``make model-retransmit`` and ``make model-retransmit_any_sent``.
+       ``+test=nack`` with the NACK swept across the slot reuse.
    * - S3
      - Staggered lines on one bank. With I = 35, D = 12 and L = 2048,
        successive reads of a line are mostly 32 addresses apart, so about 12
@@ -225,17 +229,111 @@ for the plan, and each is entered below in the same form.
        enables in the sign-off run.
 
 
-3 Changes to the plan
+3 Model counterexamples
+=======================
+
+The two Murphi models were run on the rules of the plan and of the first
+design before the RTL was written. Each rule below failed with the
+counterexample shown, and was replaced. The rejected rule stays in the model
+as a ``make model`` target that passes only when its counterexample is found
+again, so each check is seen to fail on a bad rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Burst of two NACKs. With the oldest SENT slot reused at once, DTUs 0
+       and 1 are both lost. The NACK for DTU 0 queues its slot while DTU 2 is
+       sent, the framer takes the only SENT slot, which holds DTU 1, and the
+       NACK for DTU 1 then arrives and is dropped.
+     - critical
+     - Rule C. A SENT slot is reused only after two more transmissions of its
+       line have ended, oldest SID first.
+     - ``make model-retransmit`` and ``make model-retransmit_oldest_sent``.
+       ``+test=nack``, one RRC word that NACKs the last two DTUs of local
+       line 3, replayed oldest first.
+   * - M2
+     - Re-NACK of a replay. DTU 0 is NACKed, replayed and received in error
+       again. When the replay ends its slot holds the oldest SID and is taken
+       at once, before the second NACK arrives.
+     - critical
+     - Rule C. The replay's end clears the slot's count, so the slot is kept
+       for two more transmissions.
+     - ``make model-retransmit`` and ``make model-retransmit_oldest_sent``.
+       No bench run NACKs a replay as it ends.
+   * - M3
+     - SID reused while still held. DTU 0 gets no report while later DTUs
+       are acknowledged, and the framer assigns SID 0 again while DTU 0's slot
+       still holds it. A NACK would then match two slots.
+     - serious
+     - Before a SID is assigned, a SENT slot still holding it is released
+       and no longer answers RRC bits.
+     - ``make model-retransmit`` and ``make model-retransmit_no_expiry``.
+       No bench run withholds a report for 256 DTUs.
+   * - M4
+     - A write passes an older read of its address. With each bank serving
+       its oldest eligible request, a read that is not yet eligible lets a
+       younger write of its address through, and the read returns the byte
+       written L bytes later.
+     - critical
+     - Rule 2. Each bank serves only its oldest pending request, and no
+       per-line eligibility is kept.
+     - ``make model-scheduler`` and ``make model-scheduler_oldest_eligible``.
+       SVA assertion ``bank_order`` in the scheduler. ``+test=profiles`` with
+       L one above the largest delay, checked byte for byte.
+   * - M5
+     - Two staging writes of one line in a cycle. Without the line check, two
+       reads of one line on different banks are granted together and reach
+       the line's staging buffer in the same cycle.
+     - critical
+     - Of the read and bypass candidates of one line, only the oldest is
+       granted, and the others' banks stay idle.
+     - ``make model-scheduler`` and ``make model-scheduler_no_line_check``.
+       SVA assertions ``line_once`` in the scheduler and ``one_write`` in
+       staging.
+   * - M6
+     - Deadlock when a line's meeting reads all yield. If no read of a line
+       is granted when two meet as candidates, both stay the oldest requests
+       of their banks and the window never moves again.
+     - critical
+     - The oldest of the line's candidates is always granted, so the oldest
+       pending request in the window is granted in every cycle.
+     - ``make model-scheduler`` and ``make model-scheduler_line_blocks``.
+       The watchdog of every bench run, and the payload completeness checks
+       of ``+test=profiles``, ``+test=nack`` and ``+test=rates``.
+
+
+4 Changes to the plan
 =====================
 
-Two items of the plan were not carried into the design.
+The design differs from the plan in the items below.
 
-* The partition's ``il_replay`` flag was dropped, because nothing at the top
+* The framer reuses slots by rule C and the scheduler grants by rule 2
+  (sections 1 to 3 above).
+* ``LOOKAHEAD`` is 6. The top's own logic is far above the plan's 14,000
+  cells at every legal value, so the smallest legal value was taken. It
+  still meets the rate in the scheduler's cycle model (3.38 to 3.75 bytes
+  per clk_il cycle against 3.13).
+* The partition's ``il_replay`` flag is not built, because nothing at the top
   reads it. Replays are reported by ``stat_replay`` and ``REPLAY_COUNT``.
 * Forwarding the data of a pending write to a younger read of its address is
   allowed by the architecture but not built. Such a read waits on its bank
   behind the write and reads the written value.
 
-A counterexample from either Murphi model becomes a bench case and a row of
-this table. Later work that changes the architecture is reviewed in the same
-way and entered here.
+The following items are open.
+
+* The top's own logic, 50,831 cells at the first synthesis, is above the
+  sign-off size limit of 42,000 (specification, section 9.1).
+* Lines in which every byte bypasses the banks (D = 1) share one bypass per
+  clk_il cycle, 1000 bytes per 1000 clk_il cycles in ``+test=nack``, below
+  the sustained 3130 (specification, section 4).
+
+A counterexample from either Murphi model becomes a bench case where the
+testbench can reach it, and a row of section 3. Later work that changes the
+architecture is reviewed in the same way and entered here.

@@ -30,9 +30,10 @@ SDC        constraints for func and for shift
 2 Outline and pins
 ==================
 
-The outline is 2:1, with a core of 7.14 x 3.57 mm at the first sizing. The
-final outline is the one in the LEF view. Pins are placed by side as listed
-below.
+The outline is 2:1. The core is 7624 x 3814 um as placed from the first
+synthesis, up from 7.14 x 3.57 mm at the first sizing. The top's cell count
+is still above its sign-off limit (specification, section 9.1). The final
+outline is the one in the LEF view. Pins are placed by side as listed below.
 
 =====  ================================================================
 Side   Pins
@@ -65,6 +66,11 @@ held, and both restart together on whole pulses, with ``lane_clk`` rising on
 every second ``ptm_clk`` edge. The west and east budgets of the interface
 document apply against these clocks at the block pins, and the neighbours
 must tolerate a clock that stops during reset.
+
+The neighbours must not rely on the first lane strobe or the first
+``ptm_ready`` after a reset or a line enable coming any earlier than the
+figures in the interface document (section 5.7). ``ptm_ready`` of a newly
+enabled line can rise before the enabling APB write has ended.
 
 4 Supply
 ========
@@ -108,6 +114,13 @@ sequence below.
 For example, N = 245, R = 16, Q = 8, I = 35, D = 12 and L = 2048 give
 DINV = 3, DSTEP = 33 and DWRAP = 385, so FRAME_CFG = 0x000810F5,
 IL_CFG = 0x08000323 and IL_STEP = 0x01810021.
+
+A profile with D = 1 sends every byte past the banks. All such lines
+together are served at one byte per clk_il cycle, which carries about five
+lines at 22.5 MB/s. This limit is open.
+
+The number of APB wait states is not fixed, and the latency of an access is
+given in the interface document (section 3.4).
 
 7 Status
 ========

@@ -179,9 +179,13 @@ The slave follows APB with ``apb_ready`` and ``apb_slverr``. It starts an
 access at any pclk edge where ``apb_sel`` is high and it is not already
 serving one, in the setup phase or in the access phase, so an access that
 began while the slave was held in reset is served after the release. The
-number of wait states is set by the two synchronizers of the handshake and is
-not fixed. ``apb_ready`` is high for exactly one pclk cycle at the end of each
-access and ``apb_slverr`` is valid with it. ``apb_addr[1:0]`` are ignored.
+number of wait states is set by the synchronizers of the handshake and is not
+fixed. The clk_il half copies the held access into clk_il flip-flops when it
+sees the synchronized request, and the register file registers its read
+selects and its read data. By the design's count an access therefore takes
+about 6 pclk cycles plus 3 clk_il cycles, about 150 ns. ``apb_ready`` is
+high for exactly one pclk cycle at the end of each access and ``apb_slverr``
+is valid with it. ``apb_addr[1:0]`` are ignored.
 
 An access ends with ``apb_slverr`` = 1 in the cases below, and then writes
 nothing and returns no defined ``apb_rdata``.
@@ -211,7 +215,7 @@ Offset   Name         Access  Bits     Field                                    
 =======  ===========  ======  =======  ============================================  ===========
 0x000    ID           RO      [31:0]   block identifier                              0x52545831
 0x004    LINE_ENABLE  RW      [15:0]   enable of line *l* in bit *l*                 0x0000FFFF
-0x008    PARAMS       RO      [3:0]    ``LOOKAHEAD``, as built                       8
+0x008    PARAMS       RO      [3:0]    ``LOOKAHEAD``, as built                       6
                               [15:8]   ``STAGING_DEPTH``                             16
 =======  ===========  ======  =======  ============================================  ===========
 
@@ -256,12 +260,12 @@ testbench must accept every stated outcome.
 5.1 Same bank
 -------------
 
-A bank serves one access per clk_il cycle. It is offered to the oldest
-pending request that targets it, by row age and then by the fixed slot order
-within the row. If that request is a read that is not yet eligible, the bank
-is idle for the cycle. A younger request never passes an older one
-on the same bank. Which of two requests in different banks is served first is
-free.
+A bank serves one access per clk_il cycle. Its candidate is its oldest
+pending request, by row age and then by the fixed slot order within the row.
+The candidate is granted unless it loses the line check of section 5.4, in
+which case the bank is idle for the cycle. A younger request never passes an
+older one on the same bank. Which of two requests in different banks is
+served first is free.
 
 5.2 Same address, read and write
 --------------------------------
@@ -277,17 +281,23 @@ delay is 0, which is a bypass. No data is forwarded from a pending write.
 5.3 Zero-delay bypass
 ---------------------
 
-A byte whose output delay is 0 makes no bank access. It is a request to a
-virtual ninth bank that is always free, and it waits until every older read
-or bypass of its line has been granted. The byte sent is the input byte itself, and it reaches staging with
-the same latency as a read.
+A byte whose output delay is 0 makes no bank access. The pending bypasses of
+all lines form a virtual ninth bank, whose candidate is the oldest pending
+bypass, so at most one bypass is granted per clk_il cycle. The byte sent is
+the input byte itself, and it reaches staging with the same latency as a
+read. Lines in which every byte bypasses (D = 1) are limited by this port to
+one byte per clk_il cycle together (specification, section 4).
 
 5.4 Reads of one line
 ---------------------
 
-A line's reads and bypasses are granted in age order, at most one per cycle,
-so they reach staging in *seq* order. Reads of different lines are not
-ordered against each other.
+Among the bank and bypass candidates that are reads or bypasses, when two or
+more belong to one line, only the oldest is granted and the banks of the
+others stay idle for the cycle. A line therefore has at most one staging
+write per clk_il cycle. Its reads and bypasses may complete out of age order,
+and each is written into staging at its *seq* index, so the lane still sends
+the line's bytes in order. Reads of different lines are not ordered against
+each other.
 
 5.5 Staging write and lane read
 -------------------------------
@@ -309,21 +319,29 @@ answered in the same way.
 5.7 Earliest strobe and ready
 -----------------------------
 
-The earliest transfers after a reset and after a line enable are listed
-below. ``rst_n`` figures are counted in edges of the forwarded clock from its
-first edge after ``rst_n`` rises, which is the first common edge. Line-enable
-figures are counted from the lane_clk (or ptm_clk) edge after the pclk edge
-at which the enabling write ends with ``apb_ready``. No strobe or ready is
-given earlier.
+The earliest transfers seen in the testbench (``+test=reset``) at the RTL of
+this revision are listed below. They are bounds, and the integrator must not
+rely on any of them coming earlier. ``rst_n`` figures count edges of the
+forwarded clock from the first common edge, which is edge 1. Line-enable
+figures count from the first lane_clk (or ptm_clk) edge after the pclk edge
+at which the enabling write ends with ``apb_ready``, which is edge 1.
 
-=============================================  ==============  ========================================
-Event                                          Counted in      Earliest
-=============================================  ==============  ========================================
-``lane_strobe[l]`` after ``rst_n`` rises       lane_clk edges  to be measured in ``+test=reset``
-``ptm_ready[l]`` after ``rst_n`` rises         ptm_clk edges   to be measured in ``+test=reset``
-``lane_strobe[l]`` after line *l* is enabled   lane_clk edges  to be measured in ``+test=profiles``
-``ptm_ready[l]`` after line *l* is enabled     ptm_clk edges   to be measured in ``+test=profiles``
-=============================================  ==============  ========================================
+=============================================  ===============  ==========================================
+Event                                          Counted in       Earliest seen
+=============================================  ===============  ==========================================
+first divided-clock edge after ``rst_n``       clk_il edges     3rd clk_il edge after the release
+first divided-clock edge after scan exit       clk_il edges     1st clk_il edge after ``test_mode`` falls
+``lane_strobe[l]`` after ``rst_n`` rises       lane_clk edges   edge 11 (11 to 22 across the lanes)
+``ptm_ready[l]`` after ``rst_n`` rises         ptm_clk edges    edge 5
+``lane_strobe[l]`` after line *l* is enabled   lane_clk edges   edge 10
+``ptm_ready[l]`` after line *l* is enabled     ptm_clk edges    may rise before the enabling write's
+                                                                ``apb_ready``
+=============================================  ===============  ==========================================
+
+The write is performed in the clk_il domain before its ``apb_ready``
+(section 3.4), so ``ptm_ready[l]`` can rise while the pclk half is still
+ending the access. A source must accept a ready bit that rises before the
+enabling write has ended.
 
 5.8 Replay and new DTU on one line
 ----------------------------------
@@ -347,11 +365,18 @@ cycle as a send is counted. Whether it can enable that same send is free.
 -------------------------------
 
 The framer never takes a QUEUED, SENDING, READY or FILLING slot. It takes a
-FREE slot, else the oldest SENT slot, else it stalls. When a NACK and the
-framer reach the same SENT slot in one cycle, the order is free, with two
+FREE slot, else the SENT slot with the oldest SID among those followed by two
+ended transmissions of their line, else it stalls (specification,
+section 5.4). A NACK that arrives before two more DTUs of the line have ended
+after the NACKed one therefore always finds its DTU. When a later NACK and
+the framer reach the same SENT slot in one cycle, the order is free, with two
 allowed outcomes: the slot becomes QUEUED and the DTU is replayed, or the
 framer takes the slot and the NACK is dropped and counted. Exactly one of the
 two happens.
+
+Before the framer assigns a SID, a SENT slot that still holds that SID is
+released and no longer answers RRC bits, so an RRC bit for the SID assigned
+256 DTUs earlier is handled as a DTU not held.
 
 5.11 Store macros
 -----------------
@@ -365,8 +390,8 @@ never use the same slot.
 
 A NACK whose SID no slot holds in SENT is dropped, gives one
 ``stat_nack_drop`` pulse and increments ``NACK_DROP_COUNT``. This covers a SID
-never sent or already overwritten, and a slot that is FILLING, READY, QUEUED
-or SENDING. The drops of one word are spread over successive cycles and every
+never sent, overwritten or released before reuse, and a slot that is FILLING,
+READY, QUEUED or SENDING. The drops of one word are spread over successive cycles and every
 one is counted. An ACK for a DTU not held in SENT is ignored, so an ACK for a QUEUED
 slot does not cancel its replay.
 

@@ -45,13 +45,13 @@ on one address or resource are given in the interface document.
 1.1 Parameters
 --------------
 
-The design parameters are listed below. Only ``LOOKAHEAD`` may change, and
-only once, after the first synthesis.
+The design parameters are listed below. ``LOOKAHEAD`` was set to 6 after
+the first synthesis, as section 9.1 derives, and the others are fixed.
 
 ==================  =======  ===================================================
 Parameter           Value    Meaning
 ==================  =======  ===================================================
-``LOOKAHEAD``       8        scheduler window in clk_il cycles, 6 to 12
+``LOOKAHEAD``       6        scheduler window in clk_il cycles, 6 to 12 legal
 ``STAGING_DEPTH``   16       staging entries per line, also the line's credits
 lines               16       four per partition
 store slots         4        per line, 2048 bytes each
@@ -263,6 +263,15 @@ west port, 16 lines         460 MB/s          < 300 MB/s     < 65%
 The west demand is below 16 x 150 Mb/s because the RS check bytes, the DTU
 header and the replays are added inside the block.
 
+A byte with zero interleaver delay bypasses the banks, and the scheduler
+grants one bypass per clk_il cycle for all lines together (section 6.5). A
+load in which every byte bypasses (D = 1 on every line) is therefore limited
+to 1000 bytes per 1000 clk_il cycles, below the sustained 3130. The testbench
+prints this figure (``FIGURE bypass_bytes_per_kcycle 1000`` in
+``+test=nack``). This limit is open. With D > 1 only one byte in every I
+bypasses, and the cycle model of section 6.5 meets the rate on such
+profiles.
+
 
 5 Partition
 ===========
@@ -330,11 +339,31 @@ QUEUED     sent, NACKed, waiting to be replayed
 ----------------
 
 The framer keeps at most one complete unsent DTU per line besides the one
-being sent, and does not start a new DTU while a READY slot exists. For a new
-DTU it takes a FREE slot, else the oldest SENT slot by SID age, and stalls if
-there is neither. It never takes a QUEUED or SENDING slot. With four slots,
-at least two sent DTUs are therefore kept for replay once the store is full.
-SID age is (newest SID - SID) mod 256.
+being sent, and does not start a new DTU while a READY slot exists. Each slot
+counts the DTU transmissions of its line, new or replayed, that have ended
+since its own last transmission ended. The count is cleared when the slot's
+DTU ends on the line and saturates at ``HISTORY`` = 2 (the four slots less
+the one being sent and the one being framed).
+
+A new DTU is assigned a slot in three steps.
+
+1. Any SENT slot that still holds the SID about to be assigned (256 DTUs old)
+   is released to FREE and no longer answers RRC bits.
+2. The framer takes a FREE slot, else the SENT slot with the oldest SID among
+   those whose count has reached ``HISTORY``.
+3. If there is neither, the framer stalls.
+
+It never takes a QUEUED, SENDING, FILLING or READY slot. SID age is
+(newest SID - SID) mod 256. As a result, a NACK is acted on if it arrives
+before two more DTUs of the line have ended after the NACKed one, and while
+the DTU is among the last 255 framed. A later NACK may find the slot reused,
+and is then dropped and counted.
+
+Two earlier rules lost DTUs in the retransmission model (section 13.2). With
+the plan's rule the framer ran ahead and took a slot as soon as its DTU
+ended, before the NACK could arrive. Reusing the oldest SENT slot with no
+count failed on a burst of two NACKs and on a NACK of a replay that arrived
+as soon as the replay ended.
 
 5.5 RRC word
 ------------
@@ -481,29 +510,47 @@ the bank number. Each bank holds 256 bytes of every line.
 
 The scheduler holds a window of ``LOOKAHEAD`` rows. Each row holds the
 requests made in one intake cycle, one byte per partition, so up to four
-writes and four reads, or a bypass in place of a byte's write and read. Its
-rules are the following.
+writes and four reads, or a bypass in place of a byte's write and read. Line
+*n* always sits in column *n*\ [3:2] of a row. Age order is row age, then a
+fixed slot order within the row.
 
-* Every cycle each bank is offered to the oldest pending request that targets
-  it, by row age and then by a fixed slot order within the row. If that
-  request cannot be granted yet, the bank stays idle for the cycle. A younger
-  request never passes an older one on the same bank, so accesses to one
-  address keep their age order.
-* A bypass is a request to a ninth, virtual bank that is always free.
-* A read or bypass of line *n* is eligible only when no older row holds a
-  pending read or bypass of line *n*. Line *n* always sits in column
-  *n*\ [3:2] of a row, so this is a compare within one column. A line's reads
-  and bypasses are therefore granted in age order, at most one per cycle, and
-  reach staging with one fixed latency.
-* Writes of one line are ordered against each other only through their bank.
-* Row 0 retires when all its requests are granted. At most one row retires
-  and one row enters per cycle, and intake stalls while the window is full.
-* The grant is decided in one clk_il cycle and the command is registered once
-  more at the bank.
+Every clk_il cycle the scheduler grants as follows.
+
+* Each bank's candidate is its oldest pending request. The pending bypasses
+  form a ninth, virtual bank whose candidate is the oldest pending bypass, so
+  at most one bypass is granted per cycle.
+* Among the candidates that are reads or bypasses, when two or more belong
+  to one line, only the oldest of them is granted. The banks of the others
+  stay idle for the cycle and never serve a younger request instead. Line
+  *n*'s candidates all sit in one column, so this compares 2-bit local lines
+  within a column.
+* Every other candidate is granted, so the oldest pending request in the
+  window is granted in every cycle.
+
+No bank serves a request while an older one of its own is pending, so
+accesses to one address keep their age order without an address compare. A
+line has at most one staging write per cycle. Its reads can complete out of
+order, which staging absorbs by writing each byte at its *seq* index. There
+is no per-line eligibility, so a read or bypass never waits for an older one
+of its line that is stalled on another bank.
+
+Row 0 retires in the cycle in which its last request is granted. At most one
+row retires and one row enters per cycle, and intake stalls while the window
+was full at the start of the cycle. The grant is decided in one clk_il cycle
+and the command is registered once more at the bank. A bank read and a bypass
+pass the same two registers, so both reach staging two cycles after the
+grant.
 
 A read never takes the data of a pending write, because no forwarding is
 built. It waits on its bank behind the older write to its address and reads
 the written value.
+
+The rule was chosen with the cycle model of the scheduler
+(``model/rtx_rate_model.py``), in bytes per clk_il cycle against the 3.13
+needed. Granting a line's reads only in age order, with a bank idle behind a
+read that is not yet eligible, is safe but gave 2.67 to 3.12 over four load
+cases and ``LOOKAHEAD`` 6 to 12. The rule above gives 3.38 to 4.00 over the
+same cases, and 3.38 to 3.75 at ``LOOKAHEAD`` 6.
 
 6.6 Bank ports
 --------------
@@ -609,21 +656,35 @@ rtx_top        partitions 4 x 2.784 + banks 8 x 0.1501
 The row of four partitions with three channels of 40 um is
 4 x 1.74 + 3 x 0.04 = 7.08 mm, which leaves 60 um of the top's 7.14 mm core
 width. A partition outline, core margin included, must therefore stay within
-(7.14 - 0.12) / 4 = 1.755 mm. The sizing is redone from the first synthesis
-with the figures below.
+(7.14 - 0.12) / 4 = 1.755 mm.
 
-==============================================  =========================================
+The sizing was redone from the first synthesis, with the cell counts of the
+flow's Yosys mapping (logic cells without buffers). The results are listed
+below.
+
+==============================================  ==============================================
 Figure                                          Value
-==============================================  =========================================
-rtx_partition cells at first synthesis          to be measured at first synthesis
-rtx_top own cells at first synthesis            to be measured at first synthesis
-``LOOKAHEAD`` chosen (6 to 12)                  to be set at first synthesis
-rtx_partition core from the synthesized area    to be derived at first synthesis
-rtx_top core from the synthesized area          to be derived at first synthesis
-==============================================  =========================================
+==============================================  ==============================================
+rtx_partition, first synthesis                  22,238 logic cells, 4,617 flops (run 002)
+rtx_top own logic, first synthesis              50,831 logic cells, 11,268 flops at
+                                                ``LOOKAHEAD`` 8 (run 005)
+``LOOKAHEAD`` chosen                            6
+rtx_partition core, as placed                   1789.0 x 1644.3 um, 49.9% placed
+                                                utilization (run 002)
+rtx_top core, as placed                         7624 x 3814 um, 49.5% placed utilization
+                                                (runs 004 and 005)
+==============================================  ==============================================
 
-``LOOKAHEAD`` is chosen within 6 to 12 to bring the top's own cells nearest
-14,000 at the same rate.
+Each core was computed from the synthesized area as (macros + 1.2 x cells)
+/ target utilization, at the aspect ratio of the first sizing.
+
+The partition is above the plan's 16,000 cells, but within its sign-off size
+limit of 48,000. The top's own logic is above the plan's 14,000 cells and
+above its sign-off size limit of 42,000 (1.5 x the 28,000 locked for the
+top). This is open. The top stays far above 14,000 at every legal
+``LOOKAHEAD``, so ``LOOKAHEAD`` was set to 6, the smallest legal value, which
+still meets the rate in the cycle model (section 6.5). The top's cell count
+at ``LOOKAHEAD`` 6 has not yet been recorded by a placement run.
 
 9.2 Placement
 -------------
@@ -799,51 +860,97 @@ Run                    Content
 =====================  ==============================================================
 ``+test=workload``     all 16 lines on the reset profile, released by one reset so
                        they run in phase, every lane byte requested, 20% of DTUs
-                       NACKed, each line's payload checked complete and in order,
-                       prints ``FIGURE bytes_per_kcycle N`` (goal 3130)
-``+test=staggered``    lines started at different byte offsets, including
-                       35 x (3k mod 8) with I = 35 and D = 12, rate checked
-``+test=profiles``     mixed profiles, smallest and largest interleaver delays,
-                       I = 35 and D = 12 checked against an independent
-                       deinterleaver
-``+test=reset``        ``rst_n`` alone in mid-traffic, lane requests held high
-                       through it, divided-clock pulses counted during reset,
-                       earliest strobe, an access in the first cycle after
+                       NACKed, prints ``FIGURE bytes_per_kcycle N`` (goal 3130)
+``+test=staggered``    lines started 35 x (3k mod 8) bytes apart with I = 35 and
+                       D = 12, prints ``FIGURE staggered_bytes_per_kcycle``
+``+test=profiles``     16 mixed profiles with the smallest and largest interleaver
+                       delays, checked against an independent deinterleaver, every
+                       payload byte checked to arrive
+``+test=nack``         NACK as the framer reuses the slot, NACKs of DTUs not held,
+                       NACK and ACK of one DTU in one word, two NACKs in one word,
+                       prints ``FIGURE bypass_bytes_per_kcycle``
+``+test=rates``        one line's burst with the others backlogged, one slow and
+                       three fast lanes per partition, no underflow on the fast
+                       lanes
+``+test=reset``        ``rst_n`` alone in mid-traffic with lane requests held high,
+                       divided-clock pulses counted, earliest strobe and ready,
+                       scan entry and exit, an access in the first cycle after
 ``+test=presetn``      ``presetn`` alone in mid-access, an access in the first cycle
                        after
-``+test=nack``         NACK as the framer wants the slot, realistic NACK delay,
-                       NACK for a DTU not held, NACK and ACK of one DTU in one word,
-                       replay latency
-``+test=burst``        one line's burst while the other lines keep their rate
-``+test=mixed_rates``  mixed line rates in one partition, no underflow on the fast
-                       lanes
-``+test=scan_exit``    divided-clock phase after a scan exit
-``+test=apb``          register map, access rules, access during ``rst_n``
+``+test=registers``    register map, reset values, error responses, access during
+                       ``rst_n``
 =====================  ==============================================================
 
 13.2 Models
 -----------
 
-The retransmission messages and the scheduler's same-address ordering are
-checked by two Murphi models at the smallest size at which requests collide.
-``make model`` runs both outside CI.
+The retransmission protocol of one line and the scheduler with its staging
+buffers are checked by two Murphi models (``model/rtx_retransmit.m`` and
+``model/rtx_scheduler.m``). ``make model`` runs both outside CI, together
+with every rejected rule, which passes only when the verifier finds the
+expected counterexample. Its last run took 3 min 37 s, with the results
+below.
 
-* ``model/rtx_retransmit.m`` covers the framer, the store slots with their
-  SIDs, the sender, RRC ACKs and NACKs, the replay queue and SID wrap. A
-  message that a state does not expect is an error. It checks slot ownership,
-  that a replay is the DTU that was NACKed, order, and deadlock.
-* ``model/rtx_scheduler.m`` follows the scheduler cycle by cycle: window, bank
-  grant, same-address order, zero-delay bypass and the staging buffer, with
-  only the stalls and bypasses stated in section 6.5.
+======================================  ====================================  ==================================
+Target                                  Rule                                  Result
+======================================  ====================================  ==================================
+``model-retransmit``                    rule C (section 5.4)                  no error, 390,026 states, 8 s
+``model-scheduler``                     rule 2 (section 6.5)                  no error, 671,374 states, 189 s
+``model-retransmit_any_sent``           the plan's rule, framer runs ahead    timely NACK finds its DTU
+                                                                              overwritten
+``model-retransmit_oldest_sent``        oldest SENT slot, no count            timely NACK finds its DTU
+                                                                              overwritten
+``model-retransmit_no_expiry``          rule C without the SID release        framer reuses a SID still held
+``model-scheduler_oldest_eligible``     oldest eligible request per bank      write passes an older read of
+                                                                              its address
+``model-scheduler_no_line_check``       rule 2 without the line check         two staging writes of one line
+                                                                              in a cycle
+``model-scheduler_write_fills_bank``    a bank idled by the line check        request passes an older one on
+                                        serves a write instead                its bank
+``model-scheduler_line_blocks``         a line with two read candidates       deadlock
+                                        gets none
+``model-scheduler_staging_fifo``        rule 2, staging written in arrival    lane byte out of order
+                                        order
+======================================  ====================================  ==================================
 
-The scheduler model holds no forwarding from a pending write, because none is
-built. A counterexample from either model becomes a bench case. The figures
-below are filled from the models' runs.
+Granting a line's reads in age order (``model-scheduler_in_order_reads``)
+also holds, with no error in 533,782 states, but misses the rate
+(section 6.5). It is kept outside ``make model``.
 
-===============================================  ==================================
-Figure                                           Value
-===============================================  ==================================
-``rtx_retransmit.m`` size, states and result     to be entered from ``make model``
-``rtx_scheduler.m`` size, states and result      to be entered from ``make model``
-what each model leaves out                       to be entered from ``make model``
-===============================================  ==================================
+The models run at the smallest sizes at which requests collide, listed
+below.
+
+=================  ============================  ==================================
+Model              Model size                    Design size
+=================  ============================  ==================================
+rtx_retransmit     1 line, 3 slots, HISTORY 1,   4 lines, 4 slots, HISTORY 2,
+                   4 SID values, 2 DTUs per      256 SID values, 8 DTUs per word
+                   word
+rtx_scheduler      2 lines, 2 banks and the      16 lines, 8 banks and the bypass,
+                   bypass, LOOKAHEAD 3, I = 5,   LOOKAHEAD 6, per-line profiles,
+                   D = 2, L = 5, STAGING_DEPTH   STAGING_DEPTH 16
+                   5
+=================  ============================  ==================================
+
+One hand run of the retransmission model at four slots (HISTORY 2, 5 SID
+values) explored about 10.0 million states in 161 s without a safety error.
+Its liveness proof did not end within 300 s, so that size is not part of
+``make model``.
+
+The models leave the following out, and the testbench or the RTL assertions
+cover what is checked of it.
+
+* Retransmission: byte timing, the ingress FIFOs, credits, the RS encoder,
+  the round robin among lines, timestamps, line disable and reset. The
+  16-cycle replay latency is checked by the partition's assertion and by the
+  testbench at the lanes.
+* Scheduler: the 16-line bank hash (the model uses address plus line,
+  modulo 2), line disable and reset, the ingress FIFOs, the clk_sym side of
+  staging, the credit crossing delay, the underflow counter, and forwarding
+  from a pending write, which is not built. Each model line has its own
+  column, so the line check compares candidates across columns, while the
+  design compares the four lines of one column.
+
+The RTL carries the scheduler's main checks as SVA assertions: a granted
+request has no older pending request on its bank, and a line has at most one
+staging write per cycle, never to a filled entry.
