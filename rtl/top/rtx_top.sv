@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rtx_top #(
-  parameter int LOOKAHEAD     = 8,
+  parameter int LOOKAHEAD     = 6,
   parameter int STAGING_DEPTH = 16
 ) (
   input  logic         clk_il,
