@@ -60,6 +60,9 @@ endef
 $(eval $(call model_check,retransmit,rtx_retransmit,FRAMER_RULE,2,$(MODEL_THREADS),))
 $(eval $(call model_check,scheduler,rtx_scheduler,SCHEDULER_RULE,2,$(MODEL_THREADS),))
 
+# Both lines in one column share its bypass port.
+$(eval $(call model_check,scheduler_one_column,rtx_scheduler,COLUMN_COUNT,1,$(MODEL_THREADS),))
+
 # ----------------------------------------------------------------------------
 # Rejected rules, which must fail (one thread gives the shortest trace)
 # ----------------------------------------------------------------------------
@@ -77,7 +80,7 @@ $(eval $(call model_check,scheduler_staging_fifo,rtx_scheduler,STAGING_WRITE,0,1
 $(eval $(call model_check,scheduler_in_order_reads,rtx_scheduler,SCHEDULER_RULE,1,$(MODEL_THREADS),))
 
 .PHONY: model
-model: model-retransmit model-scheduler \
+model: model-retransmit model-scheduler model-scheduler_one_column \
        model-retransmit_any_sent model-retransmit_oldest_sent model-retransmit_no_expiry \
        model-scheduler_oldest_eligible model-scheduler_no_line_check \
        model-scheduler_write_fills_bank model-scheduler_line_blocks \

@@ -3,7 +3,8 @@
 -- ============================================================================
 
 const
-  LINE_COUNT     : 2;     -- line n in column n
+  LINE_COUNT     : 2;
+  COLUMN_COUNT   : 2;     -- line n in column n mod COLUMN_COUNT
   LOOKAHEAD      : 3;
   BANK_COUNT     : 2;
   STAGING_DEPTH  : 5;     -- LOOKAHEAD plus the two bank stages
@@ -19,8 +20,8 @@ const
   -- Grant rule
   --   0  oldest eligible request of the bank
   --   1  oldest request of the bank, idle behind a read that is not eligible
-  --   2  oldest request of each bank and of the bypasses, then one read or
-  --      bypass per line, the oldest, with the other banks of the line idle
+  --   2  oldest request of each bank and of each bypass port, then one read
+  --      or bypass per line, the oldest, with the other ports of the line idle
   --   3  rule 2 without the line check
   --   4  rule 2, a bank whose read loses the line check serves its oldest write
   --   5  rule 2, a line with two or more reads among the candidates gets none
@@ -34,7 +35,8 @@ type
   address_t : 0..BUFFER_LENGTH-1;
   branch_t  : 0..BLOCK_LENGTH;
   delay_t   : 0..MAX_DELAY;
-  port_t    : 0..BANK_COUNT;          -- BANK_COUNT is the bypass port
+  column_t  : 0..COLUMN_COUNT-1;
+  port_t    : 0..BANK_COUNT+COLUMN_COUNT-1;   -- banks, then a bypass port per column
   seq_t     : 0..STAGING_DEPTH-1;
   credit_t  : 0..STAGING_DEPTH;
   tag_t     : 0..TAG_COUNT-1;
@@ -123,6 +125,11 @@ begin
   return (a + n) % BANK_COUNT;
 end;
 
+function column_of(n : line_t) : column_t;
+begin
+  return n % COLUMN_COUNT;
+end;
+
 function lap_of(tag : tag_t) : lap_t;
 begin
   return (tag / BUFFER_LENGTH) % 2;
@@ -153,12 +160,12 @@ begin
   return !window_full() & in_flight[n] < STAGING_DEPTH;
 end;
 
--- Age order is row, then column, then the write before the read of one byte.
+-- Age order is row, then slot, then the write before the read of one byte.
 
 function read_port(k : row_t; n : line_t) : port_t;
 begin
   if window[k].slot[n].bypass then
-    return BANK_COUNT;
+    return BANK_COUNT + column_of(n);
   endif;
   return bank_of(n, window[k].slot[n].read_address);
 end;
@@ -248,7 +255,7 @@ begin
   endfor;
 end;
 
--- Rules 2 to 5.  Each bank, and the bypass port, offers its oldest pending
+-- Rules 2 to 5.  Each bank and each bypass port offers its oldest pending
 -- request as its candidate.
 procedure arbitrate_oldest(var write_grant : grant_t; var read_grant : grant_t);
 var
@@ -321,7 +328,7 @@ begin
           endif;
           read_grant[k][n] := grant;
           granted[n] := true;
-          if !grant & port != BANK_COUNT then
+          if !grant & port < BANK_COUNT then
             lost[port] := true;
           endif;
         endif;

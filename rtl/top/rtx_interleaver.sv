@@ -98,10 +98,10 @@ module rtx_interleaver #(
   logic [15:0]         tag_valid;
   logic [SEQ_BITS-1:0] tag_seq      [16];
   logic [2:0]          tag_bank     [16];
-  logic                bypass_valid;
-  logic [3:0]          bypass_line;
-  logic [SEQ_BITS-1:0] bypass_seq;
-  logic [7:0]          bypass_data;
+  logic [3:0]          bypass_valid;
+  logic [1:0]          bypass_line [4];
+  logic [SEQ_BITS-1:0] bypass_seq  [4];
+  logic [7:0]          bypass_data [4];
 
   rtx_scheduler #(
     .LOOKAHEAD (LOOKAHEAD),

@@ -31,11 +31,11 @@ module rtx_scheduler #(
   output logic [15:0]         tag_valid,
   output logic [SEQ_BITS-1:0] tag_seq      [16],
   output logic [2:0]          tag_bank     [16],
-  // bypass byte, one cycle after the grant
-  output logic                bypass_valid,
-  output logic [3:0]          bypass_line,
-  output logic [SEQ_BITS-1:0] bypass_seq,
-  output logic [7:0]          bypass_data
+  // bypass bytes per column, one cycle after the grant
+  output logic [3:0]          bypass_valid,
+  output logic [1:0]          bypass_line [4],
+  output logic [SEQ_BITS-1:0] bypass_seq  [4],
+  output logic [7:0]          bypass_data [4]
 );
 
   localparam int ROWS    = LOOKAHEAD;
@@ -46,8 +46,8 @@ module rtx_scheduler #(
   // Slot s < COLUMNS is the read or bypass of column s, slot COLUMNS + p is
   // the write of column p. Rows are kept in age order, row 0 oldest, so the
   // slot index order inside a row is the fixed tie-break. A bypass carries an
-  // all-zero bank code, so it never matches a bank and the bypasses form a
-  // ninth bank of their own.
+  // all-zero bank code, so it never matches a bank. The bypasses of each
+  // column form a port of their own, served in age order.
 
   // Folding the upper address bits into the bank keeps strides and start
   // offsets of different lines from lining up on one bank.
@@ -177,7 +177,6 @@ module rtx_scheduler #(
   logic [ROWS-1:0]    row_request    [BANKS];
   logic [SLOTS-1:0]   candidate      [ROWS];
   logic [COLUMNS-1:0] bypass_pending [ROWS];
-  logic [ROWS-1:0]    bypass_row;
   logic [COLUMNS-1:0] bypass_first   [ROWS];
 
   always_comb begin
@@ -201,14 +200,17 @@ module rtx_scheduler #(
       end
     end
 
+    // oldest bypass of each column
     for (int r = 0; r < ROWS; r++) begin
       bypass_pending[r] = row_pending[r][COLUMNS-1:0] & row_bypass[r];
-      bypass_row[r]     = |bypass_pending[r];
     end
-    for (int r = 0; r < ROWS; r++) begin
-      for (int p = 0; p < COLUMNS; p++) begin
-        bypass_first[r][p] = bypass_pending[r][p] & ~(|(bypass_row & rows_below(r)))
-                                                  & ~(|(bypass_pending[r] & COLUMNS'((1 << p) - 1)));
+    for (int p = 0; p < COLUMNS; p++) begin
+      logic [ROWS-1:0] column_bypass;
+      for (int r = 0; r < ROWS; r++) begin
+        column_bypass[r] = bypass_pending[r][p];
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        bypass_first[r][p] = column_bypass[r] & ~(|(column_bypass & rows_below(r)));
       end
     end
   end
@@ -462,8 +464,9 @@ module rtx_scheduler #(
   // --------------------------------------------------------------------------
 
   // At most one read or bypass per line is granted in a cycle, so each line's
-  // read tag is a select over the rows of its column. At most one bypass is
-  // granted in a cycle, so its byte leaves through one select of its own.
+  // read tag is a select over the rows of its column. At most one bypass per
+  // column is granted in a cycle, so each column's bypass byte leaves through
+  // one select over the rows.
   for (genvar n = 0; n < 16; n++) begin : gen_tag
 
     localparam int COLUMN = n / 4;
@@ -502,50 +505,48 @@ module rtx_scheduler #(
 
   end
 
-  localparam int BYPASSES = ROWS * COLUMNS;
+  for (genvar p = 0; p < COLUMNS; p++) begin : gen_bypass
 
-  logic [BYPASSES-1:0] bypass_select;
-  logic [BYPASSES-1:0] bypass_line_terms [4];
-  logic [BYPASSES-1:0] bypass_seq_terms  [SEQ_BITS];
-  logic [BYPASSES-1:0] bypass_data_terms [8];
+    logic [ROWS-1:0] select;
+    logic [ROWS-1:0] line_terms [2];
+    logic [ROWS-1:0] seq_terms  [SEQ_BITS];
+    logic [ROWS-1:0] data_terms [8];
 
-  for (genvar r = 0; r < ROWS; r++) begin : gen_bypass_row
-    for (genvar p = 0; p < COLUMNS; p++) begin : gen_column
+    for (genvar r = 0; r < ROWS; r++) begin : gen_row
 
-      localparam int E = r * COLUMNS + p;
+      logic [1:0] line;
 
-      logic [3:0] line;
+      assign line      = encode4(row_line[r][p][3:1]);
+      assign select[r] = granted_q[r][p] & row_bypass[r][p];
 
-      assign line             = {2'(p), encode4(row_line[r][p][3:1])};
-      assign bypass_select[E] = granted_q[r][p] & row_bypass[r][p];
-
-      for (genvar i = 0; i < 4; i++) begin : gen_line_bits
-        assign bypass_line_terms[i][E] = bypass_select[E] & line[i];
+      for (genvar i = 0; i < 2; i++) begin : gen_line_bits
+        assign line_terms[i][r] = select[r] & line[i];
       end
 
       for (genvar i = 0; i < SEQ_BITS; i++) begin : gen_seq_bits
-        assign bypass_seq_terms[i][E] = bypass_select[E] & row_seq[r][p][i];
+        assign seq_terms[i][r] = select[r] & row_seq[r][p][i];
       end
 
       for (genvar i = 0; i < 8; i++) begin : gen_data_bits
-        assign bypass_data_terms[i][E] = bypass_select[E] & row_data[r][p][i];
+        assign data_terms[i][r] = select[r] & row_data[r][p][i];
       end
 
     end
-  end
 
-  assign bypass_valid = |bypass_select;
+    assign bypass_valid[p] = |select;
 
-  for (genvar i = 0; i < 4; i++) begin : gen_bypass_line
-    assign bypass_line[i] = |bypass_line_terms[i];
-  end
+    for (genvar i = 0; i < 2; i++) begin : gen_line
+      assign bypass_line[p][i] = |line_terms[i];
+    end
 
-  for (genvar i = 0; i < SEQ_BITS; i++) begin : gen_bypass_seq
-    assign bypass_seq[i] = |bypass_seq_terms[i];
-  end
+    for (genvar i = 0; i < SEQ_BITS; i++) begin : gen_seq
+      assign bypass_seq[p][i] = |seq_terms[i];
+    end
 
-  for (genvar i = 0; i < 8; i++) begin : gen_bypass_data
-    assign bypass_data[i] = |bypass_data_terms[i];
+    for (genvar i = 0; i < 8; i++) begin : gen_data
+      assign bypass_data[p][i] = |data_terms[i];
+    end
+
   end
 
   // --------------------------------------------------------------------------
@@ -554,7 +555,9 @@ module rtx_scheduler #(
 
   // The bank order is checked against a pairwise compare of the window, apart
   // from the prefix logic that makes the grant. Bypasses compare equal on
-  // their all-zero bank code, so the bypass order is checked too.
+  // their all-zero bank code, so the order of each column's bypass port is
+  // checked too. Bypasses of different columns use different ports and are
+  // not compared.
   logic [SLOTS-1:0] bank_older [ROWS];
   logic [15:0]      line_repeated;
 
@@ -564,7 +567,8 @@ module rtx_scheduler #(
         bank_older[r][s] = 1'b0;
         for (int r2 = 0; r2 <= r; r2++) begin
           for (int s2 = 0; s2 < SLOTS; s2++) begin
-            if ((r2 < r || s2 < s) && row_bank[r2][s2] == row_bank[r][s]) begin
+            if ((r2 < r || s2 < s) && row_bank[r2][s2] == row_bank[r][s]
+                && (row_bank[r][s] != '0 || s2 == s)) begin
               bank_older[r][s] = bank_older[r][s] | row_pending[r2][s2];
             end
           end

@@ -19,11 +19,11 @@ module rtx_staging #(
   input  logic [LINES-1:0]     tag_valid,
   input  logic [SEQ_BITS-1:0]  tag_seq  [LINES],
   input  logic [2:0]           tag_bank [LINES],
-  // bypass byte, one cycle after the grant
-  input  logic                 bypass_valid,
-  input  logic [3:0]           bypass_line,
-  input  logic [SEQ_BITS-1:0]  bypass_seq,
-  input  logic [7:0]           bypass_data,
+  // bypass bytes per column, one cycle after the grant
+  input  logic [3:0]           bypass_valid,
+  input  logic [1:0]           bypass_line [4],
+  input  logic [SEQ_BITS-1:0]  bypass_seq  [4],
+  input  logic [7:0]           bypass_data [4],
   // bank read bytes, four cycles after the grant
   input  logic [7:0]           bank_byte [BANKS],
   // east lanes
@@ -42,24 +42,24 @@ module rtx_staging #(
   // Three stages match the tags to the bank command register, the macro
   // access and the read data register, so a bypass byte and a bank byte of
   // one line granted in consecutive cycles land in consecutive cycles. At
-  // most one bypass is granted per cycle, so its byte has one pipeline of its
-  // own instead of a field in every line's tag.
+  // most one bypass per column is granted per cycle, so each column's bypass
+  // byte has one pipeline instead of a field in every line's tag.
   localparam int STAGES = 3;
   localparam int LAST   = STAGES - 1;
 
   logic [LINES-1:0]    read_valid  [STAGES];
   logic [SEQ_BITS-1:0] read_seq    [STAGES][LINES];
   logic [2:0]          read_bank   [STAGES][LINES];
-  logic                byte_valid  [STAGES];
-  logic [3:0]          byte_line   [STAGES];
-  logic [SEQ_BITS-1:0] byte_seq    [STAGES];
-  logic [7:0]          byte_data   [STAGES];
+  logic [3:0]          byte_valid  [STAGES];
+  logic [1:0]          byte_line   [STAGES][4];
+  logic [SEQ_BITS-1:0] byte_seq    [STAGES][4];
+  logic [7:0]          byte_data   [STAGES][4];
 
   always_ff @(posedge clk_il or negedge rst_il_n) begin
     if (!rst_il_n) begin
       for (int i = 0; i < STAGES; i++) begin
         read_valid[i] <= '0;
-        byte_valid[i] <= 1'b0;
+        byte_valid[i] <= '0;
       end
     end else begin
       read_valid[0] <= tag_valid;
@@ -118,10 +118,10 @@ module rtx_staging #(
     logic [7:0]          read_byte;
 
     assign read_write   = read_valid[LAST][n];
-    assign bypass_write = byte_valid[LAST] & (byte_line[LAST] == 4'(n));
+    assign bypass_write = byte_valid[LAST][n/4] & (byte_line[LAST][n/4] == 2'(n % 4));
     assign write_enable = (read_write | bypass_write) & line_enable[n];
-    assign write_index  = bypass_write ? byte_seq[LAST] : read_seq[LAST][n];
-    assign write_byte   = bypass_write ? byte_data[LAST] : read_byte;
+    assign write_index  = bypass_write ? byte_seq[LAST][n/4] : read_seq[LAST][n];
+    assign write_byte   = bypass_write ? byte_data[LAST][n/4] : read_byte;
 
     // The byte and head selects are written as a decode and an AND-OR, which
     // maps to fewer cells than a multiplexer tree.
