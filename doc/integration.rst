@@ -115,9 +115,8 @@ For example, N = 245, R = 16, Q = 8, I = 35, D = 12 and L = 2048 give
 DINV = 3, DSTEP = 33 and DWRAP = 385, so FRAME_CFG = 0x000810F5,
 IL_CFG = 0x08000323 and IL_STEP = 0x01810021.
 
-A profile with D = 1 sends every byte past the banks. All such lines
-together are served at one byte per clk_il cycle, which carries about five
-lines at 22.5 MB/s. This limit is open.
+A profile with D = 1 sends every byte past the banks. Each partition's lines
+have a bypass port of their own, so such lines run at the full lane rate.
 
 The number of APB wait states is not fixed, and the latency of an access is
 given in the interface document (section 3.4).

@@ -282,11 +282,10 @@ delay is 0, which is a bypass. No data is forwarded from a pending write.
 ---------------------
 
 A byte whose output delay is 0 makes no bank access. The pending bypasses of
-all lines form a virtual ninth bank, whose candidate is the oldest pending
-bypass, so at most one bypass is granted per clk_il cycle. The byte sent is
-the input byte itself, and it reaches staging with the same latency as a
-read. Lines in which every byte bypasses (D = 1) are limited by this port to
-one byte per clk_il cycle together (specification, section 4).
+each column (one partition's lines) form a virtual bypass port, whose
+candidate is that column's oldest pending bypass, so at most one bypass per
+column is granted per clk_il cycle. The byte sent is the input byte itself,
+and it reaches staging with the same latency as a read.
 
 5.4 Reads of one line
 ---------------------

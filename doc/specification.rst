@@ -263,14 +263,13 @@ west port, 16 lines         460 MB/s          < 300 MB/s     < 65%
 The west demand is below 16 x 150 Mb/s because the RS check bytes, the DTU
 header and the replays are added inside the block.
 
-A byte with zero interleaver delay bypasses the banks, and the scheduler
-grants one bypass per clk_il cycle for all lines together (section 6.5). A
-load in which every byte bypasses (D = 1 on every line) is therefore limited
-to 1000 bytes per 1000 clk_il cycles, below the sustained 3130. The testbench
-prints this figure (``FIGURE bypass_bytes_per_kcycle 1000`` in
-``+test=nack``). This limit is open. With D > 1 only one byte in every I
-bypasses, and the cycle model of section 6.5 meets the rate on such
-profiles.
+A byte with zero interleaver delay bypasses the banks. The scheduler grants
+one bypass per column, that is per partition, in every clk_il cycle (section
+6.5), so a load in which every byte bypasses (D = 1 on every line) runs at the
+lanes' full rate. The testbench prints ``FIGURE bypass_bytes_per_kcycle 4000``
+for it in ``+test=nack``. A single bypass port for the whole window, as first
+built, held that load to 1000 and a mix with one such line per partition to
+3007.
 
 
 5 Partition
@@ -517,8 +516,9 @@ fixed slot order within the row.
 Every clk_il cycle the scheduler grants as follows.
 
 * Each bank's candidate is its oldest pending request. The pending bypasses
-  form a ninth, virtual bank whose candidate is the oldest pending bypass, so
-  at most one bypass is granted per cycle.
+  of each column form a virtual bypass port whose candidate is that column's
+  oldest pending bypass, so at most one bypass per column is granted per
+  cycle.
 * Among the candidates that are reads or bypasses, when two or more belong
   to one line, only the oldest of them is granted. The banks of the others
   stay idle for the cycle and never serve a younger request instead. Line

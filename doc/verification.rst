@@ -255,24 +255,36 @@ Line  N    R   Q  I    D    L     Case
 
 All lines use N = 32, Q = 1 and no interleaver delay, so a line starts a DTU
 every 32 lane bytes. R is 2*l* mod 18 for line *l*, so every partition encodes
-four different R. In each partition the lines have these roles:
+four different R. Each line has one of three roles. In partition 0, local
+lines 0 and 1 are race lines, local line 2 is the late line and local line 3
+is the valid line. Every further partition moves the roles up by one local
+line (in partition *p*, local line *l* has the role of local line
+(*l* - *p*) mod 4 of partition 0), so every local line takes every role.
 
-- Local lines 0 and 1 send no acknowledgment, so the framer reuses the oldest
-  sent slot when it starts the fourth new DTU after it. Every fifth new DTU
-  *m*, they NACK DTU *m* - 2 when the output reaches the end of DTU *m* minus
-  an offset swept from -8 to +40 bytes. This moves the NACK across the moment
-  at which the framer takes that DTU's slot. Either outcome is correct, and
-  the run requires both to occur.
-- Local line 2 sends no acknowledgment and NACKs DTUs six and four to seven
-  DTUs old (all four in one RRC word), and a SID 40 ahead. All must be dropped
-  and counted.
-- Local line 3 repeats a cycle of six DTUs: a NACK of a held DTU with the bit
-  set in both maps, followed at once by a second NACK of it (dropped, the slot
-  is queued); an ACK; a NACK of the DTU acknowledged before (dropped); no
+- Race lines send no acknowledgment, so the framer reuses the oldest sent
+  slot when it starts the fourth new DTU after it. Every fifth new DTU *m*,
+  they NACK DTU *m* - 2 when the output reaches the end of DTU *m* minus an
+  offset swept from -8 to +40 bytes. This moves the NACK across the moment at
+  which the framer takes that DTU's slot. Either outcome is correct, and the
+  run requires both to occur.
+- The late line sends no acknowledgment of its own and NACKs DTUs six and
+  four to seven DTUs old (all four in one RRC word), and a SID 40 ahead. All
+  must be dropped and counted. In addition, the third and fourth new DTU of
+  every ten (from the twelfth on) are NACKed twice and then acknowledged, in
+  three RRC words sent as each DTU completes. The first NACK must be
+  replayed. The second NACK finds the slot queued or being replayed, so it is
+  dropped and counted, and an ACK that finds the slot queued must not cancel
+  the replay. Since the
+  line acknowledges nothing else, its DTUs rotate through the four slots and
+  these NACKs reach every slot. None of these DTUs is among those NACKed to be
+  dropped.
+- The valid line repeats a cycle of six DTUs: a NACK of a held DTU with the
+  bit set in both maps, followed at once by a second NACK of it (dropped, the
+  slot is queued); an ACK; a NACK of the DTU acknowledged before (dropped); no
   report; one RRC word that NACKs the last two DTUs, which are replayed oldest
   first; an ACK that repeats the earlier acknowledgments.
 
-Every line must deliver at least 20 new DTUs, and each local line 3 at least
+Every line must deliver at least 20 new DTUs, and each valid line at least
 three replays of held DTUs. Since every byte bypasses the banks, the run
 prints ``FIGURE bypass_bytes_per_kcycle``, measured over 15,000 cycles, for
 information.
