@@ -326,14 +326,15 @@ The design differs from the plan in the items below.
   allowed by the architecture but not built. Such a read waits on its bank
   behind the write and reads the written value.
 
-The following items are open.
+The following item is open.
 
 * The top's own logic, 50,831 cells at the first synthesis, is above the
   sign-off size limit of 42,000 (specification, section 9.1).
-* Lines in which every byte bypasses the banks (D = 1) shared one bypass per
-  clk_il cycle in the first scheduler, 1000 bytes per 1000 clk_il cycles in
-  ``+test=nack``. Each column now has its own bypass port, and the same run
-  measures 4000. The scheduler model checks the rule with two columns.
+
+Lines in which every byte bypasses the banks (D = 1) shared one bypass per
+clk_il cycle in the first scheduler, 1000 bytes per 1000 clk_il cycles in
+``+test=nack``. Each column now has its own bypass port, and the same run
+measures 4000. The scheduler model checks the rule with two columns.
 
 A counterexample from either Murphi model becomes a bench case where the
 testbench can reach it, and a row of section 3. Later work that changes the
