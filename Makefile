@@ -1,0 +1,222 @@
+# ============================================================================
+# Makefile  Cistus-RTX implementation flow and checks
+# ============================================================================
+
+THREADS ?= 6
+BUILD   ?= build
+
+export PDK_ROOT        ?= /opt/pdk
+export FLOW_HOME       ?= /opt/orfs/flow
+export QT_QPA_PLATFORM := offscreen
+export TMPDIR          := /tmp
+
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+YOSYS    := yosys -q
+SIGNOFF  := signoff run -j $(THREADS)
+
+P := $(BUILD)/rtx_partition
+T := $(BUILD)/rtx_top
+
+RTL_COMMON    := $(sort $(wildcard rtl/common/*.sv))
+RTL_PARTITION := $(sort $(wildcard rtl/partition/*.sv))
+RTL_TOP       := $(sort $(wildcard rtl/top/*.sv))
+SYNTH_KIT     := flow/synth/kit.tcl flow/synth/abc_delay.script
+FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
+CONSTRAINTS   := $(sort $(wildcard flow/constraints/*.sdc))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth partition top views ci ci-flow check-floorplan check-floorplan-case \
+        early early-partition early-top bench-partition bench-top signoff \
+        clean-partition clean-top FORCE
+
+all: partition top
+
+# ============================================================================
+# Inputs by content
+# ============================================================================
+# Every stage keeps a hash of its inputs that is rewritten only when the hash
+# changes. A new checkout gives every source a new date, so dates alone would
+# redo the whole flow, while the build folder survives from run to run.
+
+# hash_inputs: stamp file, input files
+define hash_inputs
+	@mkdir -p $(dir $(1))
+	@{ echo "THREADS=$(THREADS)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# run_openroad: script, log folder, environment
+define run_openroad
+	@mkdir -p $(2)
+	@echo "openroad $(1)"
+	@$(3) $(OPENROAD) -log $(2)/run.log $(1) > $(2)/stdout.log 2>&1 || \
+	  { grep -E "ERROR|Error" $(2)/stdout.log | tail -5; echo "failed: $(1), log $(2)/run.log"; exit 1; }
+endef
+
+# openroad_stage: level, stage, upstream stage, upstream output, extra inputs
+define openroad_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(BUILD)/$(1)/$(3)/inputs.sha FORCE
+	$$(call hash_inputs,$$@,$(BUILD)/$(1)/$(3)/inputs.sha $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(5))
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/inputs.sha | $(4)
+	$$(call run_openroad,flow/$(1)/$(2).tcl,$$(@D))
+endef
+
+# ============================================================================
+# rtx_partition
+# ============================================================================
+$(P)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$@,$(RTL_COMMON) $(RTL_PARTITION) $(SYNTH_KIT) flow/synth/rtx_partition.tcl)
+
+$(P)/synth/rtx_partition.v: $(P)/synth/inputs.sha
+	@echo "yosys flow/synth/rtx_partition.tcl"
+	@OUT_DIR=$(@D) $(YOSYS) -l $(@D)/yosys.log -c flow/synth/rtx_partition.tcl > $(@D)/stdout.log 2>&1 || \
+	  { tail -20 $(@D)/stdout.log; exit 1; }
+	@cat $(@D)/cells.txt
+
+$(eval $(call openroad_stage,rtx_partition,floorplan,synth,$(P)/synth/rtx_partition.v,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,pdn,floorplan,$(P)/floorplan/rtx_partition.odb,))
+$(eval $(call openroad_stage,rtx_partition,place,pdn,$(P)/pdn/rtx_partition.odb,$(CONSTRAINTS)))
+
+rtx_partition-synth:     $(P)/synth/rtx_partition.v
+rtx_partition-floorplan: $(P)/floorplan/rtx_partition.odb
+rtx_partition-pdn:       $(P)/pdn/rtx_partition.odb
+rtx_partition-place:     $(P)/place/rtx_partition.odb
+partition:               rtx_partition-place
+
+# ----------------------------------------------------------------------------
+# Abstract and timing models, one corner a session
+# ----------------------------------------------------------------------------
+# The fast and typical models must not see the slow corner's clock-to-output,
+# so each corner is written by a session of its own. The LEF comes last.
+PARTITION_VIEWS := $(P)/views/rtx_partition.lef \
+                   $(foreach corner,slow typ fast,$(P)/views/rtx_partition_$(corner).lib)
+
+$(P)/views/inputs.sha: $(P)/place/inputs.sha FORCE
+	$(call hash_inputs,$@,$(P)/place/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/views.tcl $(CONSTRAINTS))
+
+$(P)/views/rtx_partition.lef: $(P)/views/inputs.sha | $(P)/place/rtx_partition.odb
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/fast,CORNER=fast)
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/typ,CORNER=typ)
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/slow,CORNER=slow)
+
+views: $(P)/views/rtx_partition.lef
+	@ls -l $(PARTITION_VIEWS)
+
+# ============================================================================
+# rtx_top
+# ============================================================================
+$(T)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$@,$(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP) $(SYNTH_KIT) flow/synth/rtx_top.tcl)
+
+$(T)/synth/rtx_top.v: $(T)/synth/inputs.sha
+	@echo "yosys flow/synth/rtx_top.tcl"
+	@OUT_DIR=$(@D) $(YOSYS) -l $(@D)/yosys.log -c flow/synth/rtx_top.tcl > $(@D)/stdout.log 2>&1 || \
+	  { tail -20 $(@D)/stdout.log; exit 1; }
+	@cat $(@D)/cells.txt
+
+# The top's floorplan reads the partition's abstract, so the partition's
+# views are among its inputs.
+$(T)/floorplan/inputs.sha: $(T)/synth/inputs.sha $(P)/views/inputs.sha FORCE
+	$(call hash_inputs,$@,$(T)/synth/inputs.sha $(P)/views/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/floorplan.tcl $(CONSTRAINTS))
+
+$(T)/floorplan/rtx_top.odb: $(T)/floorplan/inputs.sha | $(T)/synth/rtx_top.v $(P)/views/rtx_partition.lef
+	$(call run_openroad,flow/rtx_top/floorplan.tcl,$(@D))
+
+$(eval $(call openroad_stage,rtx_top,pdn,floorplan,$(T)/floorplan/rtx_top.odb,))
+$(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINTS)))
+
+rtx_top-synth:     $(T)/synth/rtx_top.v
+rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
+rtx_top-pdn:       $(T)/pdn/rtx_top.odb
+rtx_top-place:     $(T)/place/rtx_top.odb
+top:               rtx_top-place
+
+synth: rtx_partition-synth rtx_top-synth
+
+# ============================================================================
+# Checks
+# ============================================================================
+# The partition through placement, held to its constraints and supplies
+ci-flow: $(P)/place/rtx_partition.odb
+	$(call run_openroad,flow/check/flow.tcl,$(P)/check_flow,LEVEL=rtx_partition STAGE=place)
+	@cat $(P)/check_flow/flow.rpt
+
+# Placed layouts and flow settings against the floorplan and scan targets
+check-floorplan: $(P)/place/rtx_partition.odb $(T)/place/rtx_top.odb
+	$(call run_openroad,flow/check/floorplan.tcl,$(P)/check_floorplan,LEVEL=rtx_partition)
+	@cat $(P)/check_floorplan/floorplan.rpt
+	$(call run_openroad,flow/check/floorplan.tcl,$(T)/check_floorplan,LEVEL=rtx_top)
+	@cat $(T)/check_floorplan/floorplan.rpt
+
+# The same check on a partition with one store macro flipped; it must fail.
+check-floorplan-case: $(P)/place/rtx_partition.odb
+	$(call run_openroad,flow/check/floorplan.tcl,$(P)/check_floorplan_case,LEVEL=rtx_partition CASE=tests/cases/floorplan_flipped_store.tcl)
+
+# Constraints and taps of each level on its placed database
+early-partition: $(P)/place/rtx_partition.odb
+	$(SIGNOFF) signoff/rtx_partition.toml --early $(P)/place/rtx_partition.odb --out $(BUILD)/signoff/early_partition
+
+early-top: $(T)/place/rtx_top.odb
+	$(SIGNOFF) signoff/rtx_top.toml --early $(T)/place/rtx_top.odb --out $(BUILD)/signoff/early_top
+
+early: early-partition early-top
+
+# Testbench, design and mutants of each level, each in its own folder
+bench-partition:
+	$(SIGNOFF) signoff/rtx_partition.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_partition
+
+bench-top:
+	$(SIGNOFF) signoff/rtx_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+
+# Every CI step runs, and the closing line counts them.
+CI_STEPS := bench-partition bench-top ci-flow early-partition early-top check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Clock tree, routing and GDS are not built yet, so the full runs name what
+# they miss and fail.
+signoff: $(P)/place/rtx_partition.odb $(T)/place/rtx_top.odb
+	@status=0; \
+	for level in rtx_partition rtx_top; do \
+	  for file in $(BUILD)/$$level/final/$$level.odb $(BUILD)/$$level/final/$$level.gds; do \
+	    [ -f $$file ] || { echo "missing: $$file (no clock tree, routing or GDS stage yet)"; status=1; }; \
+	  done; \
+	  $(SIGNOFF) signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Reference model
+# ============================================================================
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+clean-partition:
+	rm -rf $(P)/synth $(P)/floorplan $(P)/pdn $(P)/place $(P)/views $(P)/check_*
+
+clean-top:
+	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/check_*
+
+FORCE:

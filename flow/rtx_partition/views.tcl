@@ -1,0 +1,38 @@
+# ============================================================================
+# views.tcl  Partition abstract and timing model, one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set views [stage_dir views]
+open_stage place
+
+# ----------------------------------------------------------------------------
+# Constraints without drivers
+# ----------------------------------------------------------------------------
+# write_timing_model would count the input driver into every arc, which
+# makes the top's hold checks against the partition optimistic. The
+# constraint files are copied side by side with set_driving_cell removed.
+set sdc_copy [file join $views sdc]
+file mkdir $sdc_copy
+foreach sdc [glob [file join [file dirname $sdc_func] *.sdc]] {
+  set in [open $sdc]
+  set text [read $in]
+  close $in
+  set out [open [file join $sdc_copy [file tail $sdc]] w]
+  puts -nonewline $out [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
+  close $out
+}
+read_constraints [file join $sdc_copy [file tail $sdc_func]]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The model carries no source latency, so the top adds the tree it builds.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  [file join $views ${design}_$corner.lib]
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+}

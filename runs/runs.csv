@@ -1,0 +1,6 @@
+run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utilization_pct,commit
+001,partition-supplies,rtx_partition,place,1.063,0.000,-0.670,,,472609,49.7,6ce3226+wt
+002,partition-place,rtx_partition,place,3.405,0.000,-0.672,,,484795,49.9,6ce3226+wt
+003,top-scan-enable,rtx_top,place,-96.326,-531.485,-0.628,,,1222285,49.5,6ce3226+wt
+004,top-apb-read,rtx_top,place,-1.239,-1.483,-0.596,,,1211965,49.5,6ce3226+wt
+005,top-placed,rtx_top,place,-0.397,-1.191,-0.667,,,1158344,49.5,e7ae9e6+wt
