@@ -169,21 +169,38 @@ bench-partition:
 bench-top:
 	$(SIGNOFF) signoff/rtx_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
 
-# Every CI step runs, and the closing line counts them.
-CI_STEPS := bench-partition bench-top ci-flow early-partition early-top check-floorplan
+# Every CI step runs, and the closing line counts them. The function checks
+# and the layout steps run side by side, each group on THREADS cores.
+CI_FUNCTION := bench-partition bench-top
+CI_LAYOUT   := ci-flow early-partition early-top check-floorplan
+
+define ci_group
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/$(1).*; \
+	for step in $(2); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    echo "PASS $$step" >> $(BUILD)/ci/$(1).result; \
+	  else \
+	    echo "FAIL $$step" >> $(BUILD)/ci/$(1).result; \
+	  fi; \
+	done
+endef
+
+ci-function:
+	$(call ci_group,function,$(CI_FUNCTION))
+
+ci-layout:
+	$(call ci_group,layout,$(CI_LAYOUT))
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "PASS $$step"; passed=$$((passed + 1)); \
-	  else \
-	    echo "FAIL $$step"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@for step in $(CI_FUNCTION) $(CI_LAYOUT); do \
+	  echo "=== $$step"; cat $(BUILD)/ci/$$step.log; \
+	done
+	@cat $(BUILD)/ci/function.result $(BUILD)/ci/layout.result
+	@passed=$$(cat $(BUILD)/ci/*.result | grep -c '^PASS'); \
+	failed=$$(cat $(BUILD)/ci/*.result | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq 6 ]
 
 # ============================================================================
 # Sign-off
