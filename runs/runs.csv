@@ -4,3 +4,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 003,top-scan-enable,rtx_top,place,-96.326,-531.485,-0.628,,,1222285,49.5,6ce3226+wt
 004,top-apb-read,rtx_top,place,-1.239,-1.483,-0.596,,,1211965,49.5,6ce3226+wt
 005,top-placed,rtx_top,place,-0.397,-1.191,-0.667,,,1158344,49.5,e7ae9e6+wt
+006,top-read-select,rtx_top,place,-0.886,-1.465,-0.600,,,1109007,49.5,911bad7+wt
+007,top-placed-met,rtx_top,place,0.375,0.000,-0.673,,,1114847,49.5,437f499+wt
