@@ -204,7 +204,9 @@ All 16 lines keep the reset profile (N = 240, R = 16, Q = 4, I = 16, D = 67,
 L = 2048) and are released by one reset, so they run in phase. Every lane
 requests a byte in every lane_clk cycle, the source keeps every line
 backlogged, and the far end NACKs 20% of new DTUs and acknowledges the rest,
-with the ACK map repeating earlier acknowledgments. Lane bytes are counted
+with the ACK map repeating earlier acknowledgments. It never NACKs two new
+DTUs of a line in a row, because two replays would take the time of the
+line's third new DTU in a run this short. Lane bytes are counted
 from 3,000 to 31,000 clk_il cycles after reset, and the run prints
 ``FIGURE bytes_per_kcycle`` (lane bytes per 1000 clk_il cycles), against the
 specification's 3130. Each line must deliver at least three new DTUs, two of
@@ -218,8 +220,9 @@ lanes run freely, lane *k* takes exactly 245 - 35 x (3*k* mod 8) bytes, so that
 line *k* runs 35 x (3*k* mod 8) bytes behind the line ahead. With the plain
 (address + line) mod 8 mapping, this puts all 16 lines on one bank at every
 moment. The run then measures 22,000 cycles and prints
-``FIGURE staggered_bytes_per_kcycle``. K = 229 is odd, so the single-byte
-path of the encoder runs too.
+``FIGURE staggered_bytes_per_kcycle``. The far end answers as in
+``workload``, and each line must deliver at least three new DTUs. K = 229 is
+odd, so the single-byte path of the encoder runs too.
 
 2.3 profiles
 ------------
@@ -257,9 +260,9 @@ All lines use N = 32, Q = 1 and no interleaver delay, so a line starts a DTU
 every 32 lane bytes. R is 2*l* mod 18 for line *l*, so every partition encodes
 four different R. Each line has one of three roles. In partition 0, local
 lines 0 and 1 are race lines, local line 2 is the late line and local line 3
-is the valid line. Every further partition moves the roles up by one local
-line (in partition *p*, local line *l* has the role of local line
-(*l* - *p*) mod 4 of partition 0), so every local line takes every role.
+is the valid line. Every further partition moves the roles down by one
+local line (in partition *p*, local line *l* has the role of local line
+(*l* + *p*) mod 4 of partition 0), so every local line takes every role.
 
 - Race lines send no acknowledgment, so the framer reuses the oldest sent
   slot when it starts the fourth new DTU after it. Every fifth new DTU *m*,
@@ -269,15 +272,13 @@ line (in partition *p*, local line *l* has the role of local line
   run requires both to occur.
 - The late line sends no acknowledgment of its own and NACKs DTUs six and
   four to seven DTUs old (all four in one RRC word), and a SID 40 ahead. All
-  must be dropped and counted. In addition, the third and fourth new DTU of
+  must be dropped and counted. In addition, the second to fifth new DTU of
   every ten (from the twelfth on) are NACKed twice and then acknowledged, in
   three RRC words sent as each DTU completes. The first NACK must be
   replayed. The second NACK finds the slot queued or being replayed, so it is
   dropped and counted, and an ACK that finds the slot queued must not cancel
-  the replay. Since the
-  line acknowledges nothing else, its DTUs rotate through the four slots and
-  these NACKs reach every slot. None of these DTUs is among those NACKed to be
-  dropped.
+  the replay. Four DTUs in a row are probed so that the probes reach all four
+  slots of the line. None of them is among the DTUs NACKed to be dropped.
 - The valid line repeats a cycle of six DTUs: a NACK of a held DTU with the
   bit set in both maps, followed at once by a second NACK of it (dropped, the
   slot is queued); an ACK; a NACK of the DTU acknowledged before (dropped); no

@@ -410,6 +410,7 @@ module rtx_tb;
   // report policy
   int          policy;
   int          nack_percent;
+  bit          nacked_last [LINES];
   bit          reports_on;
   int          role [LINES];
   bit          sched_valid [LINES];
@@ -488,6 +489,7 @@ module rtx_tb;
 
   function automatic void line_clear(int line);
     rx_count[line]        = 0;
+    nacked_last[line]     = 0;
     deint_next[line]      = 0;
     cw_pos[line]          = 0;
     cw_index[line]        = 0;
@@ -717,11 +719,29 @@ module rtx_tb;
   function automatic void report_dtu(int line, int sid, int kind);
     longint count;
     if (policy == POLICY_NORMAL) begin
-      if (kind == KIND_NEW && $urandom_range(0, 99) < nack_percent) begin
+      // Two new DTUs of a line in a row are never both NACKed, so that two
+      // replays cannot take the time of a line's third new DTU in a short run.
+      if (kind == KIND_NEW && $urandom_range(0, 99) < nack_percent && !nacked_last[line]) begin
         report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
+        nacked_last[line] = 1;
       end else begin
+        if (kind == KIND_NEW) nacked_last[line] = 0;
         report(line, sid, ack_history(line, sid), 8'h00, INTENT_AUTO, 0);
         acked[line][sid] = 1;
+      end
+      return;
+    end
+    if (role[line] == ROLE_LATE && kind == KIND_NEW) begin
+      // Four DTUs in a row are NACKed twice and then acknowledged. The second
+      // NACK and the ACK find the slot queued, so the NACK is dropped and the
+      // replay must still come. Four DTUs in a row are probed to reach all
+      // four slots, and none of them is one of the old DTUs that the line
+      // NACKs to be dropped.
+      count = dtus_new[line];
+      if (count >= 12 && (count % 10) >= 2 && (count % 10) <= 5) begin
+        report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
+        report(line, sid, 8'h00, 8'h01, INTENT_DROP, 0);
+        report(line, sid, 8'h01, 8'h00, INTENT_AUTO, 0);
       end
       return;
     end
@@ -1447,7 +1467,12 @@ module rtx_tb;
   // ==========================================================================
 
   function automatic void set_roles();
-    for (int l = 0; l < LINES; l++) role[l] = (l % 4) < 2 ? ROLE_RACE : ((l % 4) == 2 ? ROLE_LATE : ROLE_VALID);
+    int step;
+    // the roles rotate by one local line in every partition
+    for (int l = 0; l < LINES; l++) begin
+      step    = ((l % 4) + (l / 4)) & 3;
+      role[l] = step < 2 ? ROLE_RACE : (step == 2 ? ROLE_LATE : ROLE_VALID);
+    end
   endfunction
 
   // sustained workload: 16 lines in phase on the reset profile
