@@ -669,10 +669,11 @@ rtx_partition, first synthesis                  22,238 logic cells, 4,617 flops 
 rtx_top own logic, first synthesis              50,831 logic cells, 11,268 flops at
                                                 ``LOOKAHEAD`` 8 (run 005)
 ``LOOKAHEAD`` chosen                            6
+rtx_top own logic at ``LOOKAHEAD`` 6            45,035 logic cells, 11,635 flops (run 007)
 rtx_partition core, as placed                   1789.0 x 1644.3 um, 49.9% placed
                                                 utilization (run 002)
-rtx_top core, as placed                         7624 x 3814 um, 49.5% placed utilization
-                                                (runs 004 and 005)
+rtx_top core, as placed                         7601 x 3799 um, 49.5% placed utilization
+                                                (run 007)
 ==============================================  ==============================================
 
 Each core was computed from the synthesized area as (macros + 1.2 x cells)
@@ -683,8 +684,10 @@ limit of 48,000. The top's own logic is above the plan's 14,000 cells and
 above its sign-off size limit of 42,000 (1.5 x the 28,000 locked for the
 top). This is open. The top stays far above 14,000 at every legal
 ``LOOKAHEAD``, so ``LOOKAHEAD`` was set to 6, the smallest legal value, which
-still meets the rate in the cycle model (section 6.5). The top's cell count
-at ``LOOKAHEAD`` 6 has not yet been recorded by a placement run.
+still meets the rate in the cycle model (section 6.5) and in the bench
+(3542 bytes per 1000 clk_il cycles in ``+test=workload``). With the
+interleaver trimmed at the same time, the top's own logic fell to 45,035
+cells (run 007), still above the bar.
 
 9.2 Placement
 -------------
