@@ -22,12 +22,7 @@ if { [info exists ::env(CORNER)] } {
   set corner $::env(CORNER)
 }
 
-# Constraints of the functional mode. Until the constraint files land, the
-# build folder holds an interim file of the same clocks.
-set sdc_func [file join $flow_root constraints ${design}_func.sdc]
-if { ![file exists $sdc_func] } {
-  set sdc_func [file join $build_dir fallback_func.sdc]
-}
+set sdc_func   [file join $flow_root constraints ${design}_func.sdc]
 
 # ----------------------------------------------------------------------------
 # Floorplan
