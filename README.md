@@ -71,6 +71,9 @@ Open, in the order they will be worked:
 - The partition's mutant survivors need better bench cases (its slot-age and
   SID-expiry logic above all).
 - Coverage is not measured yet.
+- The top's placement has no regions yet: the APB slave sits at the south
+  edge about 2.6 mm east of the southwest corner instead of in it, and the
+  top's own scan chains are not stitched (the partitions' four chains are).
 
 ## Building and testing
 
