@@ -258,10 +258,10 @@ Line  N    R   Q  I    D    L     Case
 
 All lines use N = 32, Q = 1 and no interleaver delay, so a line starts a DTU
 every 32 lane bytes. R is 2*l* mod 18 for line *l*, so every partition encodes
-four different R. Each line has one of three roles. In partition 0, local
-lines 0 and 1 are race lines, local line 2 is the late line and local line 3
-is the valid line. Every further partition moves the roles down by one
-local line (in partition *p*, local line *l* has the role of local line
+four different R. Each line has one of four roles. In partition 0, local
+line 0 is the race line, local line 1 is the probe line, local line 2 is the
+late line and local line 3 is the valid line. Every further partition moves
+the roles down by one local line (in partition *p*, local line *l* has the role of local line
 (*l* + *p*) mod 4 of partition 0), so every local line takes every role.
 
 - Race lines send no acknowledgment, so the framer reuses the oldest sent
@@ -270,6 +270,15 @@ local line (in partition *p*, local line *l* has the role of local line
   offset swept from -8 to +40 bytes. This moves the NACK across the moment at
   which the framer takes that DTU's slot. Either outcome is correct, and the
   run requires both to occur.
+- Probe lines send no acknowledgment either, so every slot that is not in
+  use is SENT and the framer's choice follows the per-slot count of later
+  transmissions. In every eight new DTUs, the line NACKs DTU *m* - 1 four
+  bytes after the third, *m*, has ended (one later DTU), and DTU *n* - 2 30
+  bytes before the sixth, *n*, ends (just under two later DTUs). Both NACKs
+  are held under the margin of section 1.5 and must be replayed. Every
+  eighth completed DTU is NACKed together with the DTU before it in one RRC
+  word, and the first of the two replays is NACKed again as it
+  completes, which the framer rule must survive.
 - The late line sends no acknowledgment of its own and NACKs DTUs six and
   four to seven DTUs old (all four in one RRC word), and a SID 40 ahead. All
   must be dropped and counted. In addition, the second to fifth new DTU of
@@ -285,8 +294,12 @@ local line (in partition *p*, local line *l* has the role of local line
   report; one RRC word that NACKs the last two DTUs, which are replayed oldest
   first; an ACK that repeats the earlier acknowledgments.
 
-Every line must deliver at least 20 new DTUs, and each valid line at least
-three replays of held DTUs. Since every byte bypasses the banks, the run
+Every line must deliver at least 20 new DTUs, and each valid and probe line
+at least three replays of held DTUs. Every lane requests a byte in every
+lane cycle and the source never runs dry, so after the first 128 bytes of a
+line no lane may underflow during the 15,000 measured cycles. Framer rule C
+always leaves a FREE or fully counted SENT slot when the framer needs one,
+replays included, so a stall of the framer shows here as underflows. Since every byte bypasses the banks, the run
 prints ``FIGURE bypass_bytes_per_kcycle``, measured over 15,000 cycles, for
 information.
 

@@ -49,6 +49,7 @@ module rtx_tb;
   localparam int ROLE_RACE  = 0;
   localparam int ROLE_LATE  = 1;
   localparam int ROLE_VALID = 2;
+  localparam int ROLE_PROBE = 3;
 
   localparam int CLOCK_IDLE     = 0;
   localparam int CLOCK_RUN      = 1;
@@ -416,6 +417,8 @@ module rtx_tb;
   bit          sched_valid [LINES];
   longint      sched_pos [LINES];
   int          sched_sid [LINES];
+  int          sched_intent [LINES];
+  bit          probe_again [LINES];
   int          race_step;
   longint      warm_bytes;
 
@@ -506,6 +509,7 @@ module rtx_tb;
     starts_replay[line]   = 0;
     ts_valid[line]        = 0;
     sched_valid[line]     = 0;
+    probe_again[line]     = 0;
     payload_error[line]   = 0;
     stream_dtus[line]     = 0;
     for (int s = 0; s < 256; s++) begin
@@ -617,6 +621,23 @@ module rtx_tb;
           sched_valid[line] = 1;
           sched_pos[line]   = position + span[line] - offset;
           sched_sid[line]   = (sid - 2) & 255;
+          sched_intent[line] = INTENT_MAYBE;
+        end
+      end
+      ROLE_PROBE: begin
+        // NACK of DTU m-1 just after DTU m has ended, and of DTU m-2 just
+        // before DTU m ends, with every slot SENT so that reuse follows age
+        if (count >= 6 && (count % 8) == 3 && !sched_valid[line]) begin
+          sched_valid[line]  = 1;
+          sched_pos[line]    = position + span[line] + 4;
+          sched_sid[line]    = (sid - 1) & 255;
+          sched_intent[line] = INTENT_AUTO;
+        end
+        if (count >= 6 && (count % 8) == 6 && !sched_valid[line]) begin
+          sched_valid[line]  = 1;
+          sched_pos[line]    = position + span[line] - SLOT_MARGIN - 6;
+          sched_sid[line]    = (sid - 2) & 255;
+          sched_intent[line] = INTENT_AUTO;
         end
       end
       ROLE_LATE: begin
@@ -745,6 +766,17 @@ module rtx_tb;
       end
       return;
     end
+    if (role[line] == ROLE_PROBE) begin
+      // burst of two NACKs, then one more NACK of the first replay
+      if (kind == KIND_NEW && dtus_new[line] >= 8 && (dtus_new[line] % 8) == 0) begin
+        report(line, sid, 8'h00, 8'h03, INTENT_AUTO, 0);
+        probe_again[line] = 1;
+      end else if (kind == KIND_REPLAY && probe_again[line]) begin
+        report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
+        probe_again[line] = 0;
+      end
+      return;
+    end
     if (role[line] != ROLE_VALID) return;
     if (kind == KIND_REPLAY) begin
       report(line, sid, 8'h01, 8'h00, INTENT_AUTO, 0);
@@ -831,7 +863,7 @@ module rtx_tb;
       int k;
       sched_valid[line] = 0;
       k = (newest_sid[line] - sched_sid[line]) & 255;
-      if (k < 8) report(line, newest_sid[line], 8'h00, 8'(1 << k), INTENT_MAYBE, 1);
+      if (k < 8) report(line, newest_sid[line], 8'h00, 8'(1 << k), sched_intent[line], role[line] == ROLE_RACE);
     end
   endfunction
 
@@ -1471,7 +1503,12 @@ module rtx_tb;
     // the roles rotate by one local line in every partition
     for (int l = 0; l < LINES; l++) begin
       step    = ((l % 4) + (l / 4)) & 3;
-      role[l] = step < 2 ? ROLE_RACE : (step == 2 ? ROLE_LATE : ROLE_VALID);
+      case (step)
+        0:       role[l] = ROLE_RACE;
+        1:       role[l] = ROLE_PROBE;
+        2:       role[l] = ROLE_LATE;
+        default: role[l] = ROLE_VALID;
+      endcase
     end
   endfunction
 
@@ -1585,12 +1622,20 @@ module rtx_tb;
     lane_mode = LANE_OFF;
     power_on(0);
     setup_lines(p, 16'hFFFF);
+    warm_bytes = 4 * 32;
     lane_mode = LANE_ALL;
     start_traffic(16'hFFFF);
     wait_il(1000);
     figure_open();
     wait_il(15000);
     figure = figure_value();
+
+    // Rule C always leaves the framer a slot once three DTUs have been framed,
+    // so a line fed at full rate never starves its lane, replays included.
+    for (int l = 0; l < LINES; l++) begin
+      if (under_after_warm[l] != 0)
+        fail($sformatf("line %0d: %0d lane underflows with the source and lane at full rate", l, under_after_warm[l]));
+    end
     drain(16'hFFFF, 6000);
     check_counters(16'hFFFF);
     summary(16'hFFFF);
@@ -1598,7 +1643,7 @@ module rtx_tb;
     $display("FIGURE bypass_bytes_per_kcycle %0d", figure);
     for (int l = 0; l < LINES; l++) begin
       if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
-      if (role[l] == ROLE_VALID && (nacks_must[l] < 3 || dtus_replay[l] < 3))
+      if ((role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
         fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
     end
     if (race_replayed == 0 || race_dropped == 0)
