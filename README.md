@@ -48,7 +48,7 @@ of the sign-off command's bench check on that RTL.
 | Static IR drop per rail | 3% (1.5% per level) | not measured | | open |
 | Cells, partition | plan 16,000; sign-off bar 48,000 | 22,238 logic cells | synthesis, run 002 | within the bar |
 | Cells, top's own logic | plan 14,000; sign-off bar 42,000 | 45,035 logic cells at LOOKAHEAD 6 | synthesis, run 007 | open |
-| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 11 of 20 in the control draw; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `10e6cb2` | partition open, top met |
+| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 29 of 30 and 13 of 20; top 26 of 30 and 18 of 20 | `signoff run --only mutants`, commit `cedf99e` | partition open, top met |
 | DRC, LVS, antennas, power, full sign-off | SIGNOFF PASS | not run | | open |
 
 ## What is closed and what is open
@@ -88,7 +88,8 @@ unconnected supplies, `signoff run --early` at both levels, and
 `make check-floorplan`, and ends with a line `N passed, N failed`. `.ci/run`
 calls it. At commit `10e6cb2` it ended with `6 passed, 0 failed` in 17 minutes
 40 seconds from an empty build folder, with THREADS=5 (the partition's open
-mutant bar and the top's size are on the pending list).
+mutant bar and the top's size are on the pending list). The bench changes of
+`cedf99e` were run through the same bench and mutant checks at both levels.
 
 Other targets: `make partition` and `make top` (synthesis, floorplan, power
 grid and placement, each stage redone when the content of its inputs changes),
