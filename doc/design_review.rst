@@ -328,8 +328,9 @@ The design differs from the plan in the items below.
 
 The following item is open.
 
-* The top's own logic, 50,831 cells at the first synthesis, is above the
-  sign-off size limit of 42,000 (specification, section 9.1).
+* The top's own logic, 50,831 cells at the first synthesis and 45,035 at
+  ``LOOKAHEAD`` 6 (run 007), is above the sign-off size limit of 42,000
+  (specification, section 9.1).
 
 Lines in which every byte bypasses the banks (D = 1) shared one bypass per
 clk_il cycle in the first scheduler, 1000 bytes per 1000 clk_il cycles in
