@@ -91,7 +91,8 @@ calls it. At commit `10e6cb2` it ended with `6 passed, 0 failed` in 17 minutes
 mutant bar and the top's size are on the pending list). The bench changes of
 `cedf99e` were run through the same bench and mutant checks at both levels;
 the one later flow change (an unused SDC fallback removed from the partition's
-setup) has not been through `make ci`.
+setup) was run through `make ci-flow` at `0258ae9`, which passed with the same
+placed slack.
 
 Other targets: `make partition` and `make top` (synthesis, floorplan, power
 grid and placement, each stage redone when the content of its inputs changes),
