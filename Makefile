@@ -9,6 +9,7 @@ export PDK_ROOT        ?= /opt/pdk
 export FLOW_HOME       ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
 export TMPDIR          := /tmp
+export BUILD_DIR       := $(abspath $(BUILD))
 
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 YOSYS    := yosys -q
@@ -77,12 +78,18 @@ $(P)/synth/rtx_partition.v: $(P)/synth/inputs.sha
 $(eval $(call openroad_stage,rtx_partition,floorplan,synth,$(P)/synth/rtx_partition.v,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,pdn,floorplan,$(P)/floorplan/rtx_partition.odb,))
 $(eval $(call openroad_stage,rtx_partition,place,pdn,$(P)/pdn/rtx_partition.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,cts,place,$(P)/place/rtx_partition.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,route,cts,$(P)/cts/rtx_partition.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,final,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS)))
 
 rtx_partition-synth:     $(P)/synth/rtx_partition.v
 rtx_partition-floorplan: $(P)/floorplan/rtx_partition.odb
 rtx_partition-pdn:       $(P)/pdn/rtx_partition.odb
 rtx_partition-place:     $(P)/place/rtx_partition.odb
-partition:               rtx_partition-place
+rtx_partition-cts:       $(P)/cts/rtx_partition.odb
+rtx_partition-route:     $(P)/route/rtx_partition.odb
+rtx_partition-final:     $(P)/final/rtx_partition.odb
+partition:               rtx_partition-final
 
 # ----------------------------------------------------------------------------
 # Abstract and timing models, one corner a session
@@ -92,10 +99,10 @@ partition:               rtx_partition-place
 PARTITION_VIEWS := $(P)/views/rtx_partition.lef \
                    $(foreach corner,slow typ fast,$(P)/views/rtx_partition_$(corner).lib)
 
-$(P)/views/inputs.sha: $(P)/place/inputs.sha FORCE
-	$(call hash_inputs,$@,$(P)/place/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/views.tcl $(CONSTRAINTS))
+$(P)/views/inputs.sha: $(P)/final/inputs.sha FORCE
+	$(call hash_inputs,$@,$(P)/final/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/views.tcl $(CONSTRAINTS))
 
-$(P)/views/rtx_partition.lef: $(P)/views/inputs.sha | $(P)/place/rtx_partition.odb
+$(P)/views/rtx_partition.lef: $(P)/views/inputs.sha | $(P)/final/rtx_partition.odb
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/fast,CORNER=fast)
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/typ,CORNER=typ)
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/slow,CORNER=slow)

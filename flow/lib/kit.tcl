@@ -76,3 +76,44 @@ set dont_use {
   sg13g2_antennanp sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8
   sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 }
+
+# ----------------------------------------------------------------------------
+# Several corners in one session
+# ----------------------------------------------------------------------------
+# Only for repair without generated clocks. Hold repair at a level with a
+# divided clock runs with the fast corner alone.
+proc read_kit_corners { corners macros {extra_lib_pattern ""} } {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner \
+      $::kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+    foreach macro $macros {
+      read_liberty -corner $corner \
+        $::kit_root/sg13g2_sram/lib/${macro}_$::sram_corner($corner).lib
+    }
+    if { $extra_lib_pattern ne "" } {
+      read_liberty -corner $corner [format $extra_lib_pattern $corner]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+set kit_rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+set kit_gds_files [list $::kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+proc kit_macro_gds { macro } {
+  return $::kit_root/sg13g2_sram/gds/$macro.gds
+}
+
+# ----------------------------------------------------------------------------
+# Cells for the last stages
+# ----------------------------------------------------------------------------
+set hold_cells    {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set antenna_cell  sg13g2_antennanp
+set fill_cells    {sg13g2_fill_1 sg13g2_fill_2}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}

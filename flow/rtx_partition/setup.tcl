@@ -5,7 +5,11 @@
 set design     rtx_partition
 set flow_root  [file dirname [file dirname [file normalize [info script]]]]
 set repo_root  [file dirname $flow_root]
-set build_dir  [file join $repo_root build $design]
+set build_root [file join $repo_root build]
+if { [info exists ::env(BUILD_DIR)] } {
+  set build_root [file normalize $::env(BUILD_DIR)]
+}
+set build_dir  [file join $build_root $design]
 
 foreach library {kit stage report} {
   source [file join $flow_root lib $library.tcl]

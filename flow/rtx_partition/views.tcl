@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set views [stage_dir views]
-open_stage place
+open_stage final
 
 # ----------------------------------------------------------------------------
 # Constraints without drivers
@@ -23,12 +23,16 @@ foreach sdc [glob [file join [file dirname $sdc_func] *.sdc]] {
   puts -nonewline $out [regsub -all -line {^\s*set_driving_cell\s.*$} $text ""]
   close $out
 }
+set ::clock_tree_built 1
 read_constraints [file join $sdc_copy [file tail $sdc_func]]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+# The arcs carry the partition's own clock insertion from the routed tree.
 # The model carries no source latency, so the top adds the tree it builds.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design \

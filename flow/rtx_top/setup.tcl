@@ -5,7 +5,11 @@
 set design     rtx_top
 set flow_root  [file dirname [file dirname [file normalize [info script]]]]
 set repo_root  [file dirname $flow_root]
-set build_dir  [file join $repo_root build $design]
+set build_root [file join $repo_root build]
+if { [info exists ::env(BUILD_DIR)] } {
+  set build_root [file normalize $::env(BUILD_DIR)]
+}
+set build_dir  [file join $build_root $design]
 
 foreach library {kit stage report} {
   source [file join $flow_root lib $library.tcl]
@@ -20,7 +24,7 @@ set corner     slow
 if { [info exists ::env(CORNER)] } {
   set corner $::env(CORNER)
 }
-set partition_views [file join $repo_root build rtx_partition views]
+set partition_views [file join $build_root rtx_partition views]
 set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set extra_lefs [list [file join $partition_views rtx_partition.lef]]
 set extra_libs [list [file join $partition_views rtx_partition_$corner.lib]]

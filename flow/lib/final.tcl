@@ -1,0 +1,60 @@
+# ============================================================================
+# final.tcl  Fill, final database, layout stream and extracted timing
+# ============================================================================
+
+# gds_files: the cells' and macros' own layouts, merged into the stream
+proc finish_level { gds_files lefs } {
+  set dir [stage_dir final]
+
+  # filler cells
+  filler_placement $::fill_cells
+  check_placement
+  global_connect
+
+  # database and netlists
+  write_db $dir/$::design.odb.tmp
+  file rename -force $dir/$::design.odb.tmp $dir/$::design.odb
+  write_def $dir/$::design.def
+  write_verilog $dir/$::design.v
+  write_verilog -include_pwr_gnd $dir/${::design}_pg.v
+  write_sdc -no_timestamp $dir/$::design.sdc
+
+  stream_layout $dir $gds_files $lefs
+}
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+# The installed flow's KLayout technology and merge script are used where
+# they lie. Its LEF paths count from the DEF's folder, so the technology
+# file is written beside the DEF with absolute LEF paths.
+proc stream_layout { dir gds_files lefs } {
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set python python3
+  if { [info exists ::env(PYTHON_EXE)] } {
+    set python $::env(PYTHON_EXE)
+  }
+  exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $platform/sg13g2.lyt --output $dir/klayout.lyt \
+    --lef-files {*}$lefs --reference-dir $dir \
+    --map-files $platform/sg13g2.map >@ stdout 2>@ stderr
+  exec klayout -zz -rd design_name=$::design -rd in_def=$dir/$::design.def \
+    -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$dir/$::design.gds.tmp \
+    -rd tech_file=$dir/klayout.lyt -rd layer_map=$platform/sg13g2.map \
+    -r $::env(FLOW_HOME)/util/def2stream.py > $dir/stream.log 2>@ stderr
+  if { ![file exists $dir/$::design.gds.tmp] } {
+    error "layout stream failed, see $dir/stream.log"
+  }
+  file rename -force $dir/$::design.gds.tmp $dir/$::design.gds
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing at the session's corner
+# ----------------------------------------------------------------------------
+proc report_extracted { stage } {
+  set dir [stage_dir $stage]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::kit_rcx_rules
+  write_spef $dir/$::design.$::corner.spef
+  report_stage $stage
+}
