@@ -2,7 +2,7 @@
 # Makefile  Cistus-RTX implementation flow and checks
 # ============================================================================
 
-THREADS ?= 6
+THREADS ?= 8
 BUILD   ?= build
 
 export PDK_ROOT        ?= /opt/pdk
@@ -131,13 +131,30 @@ $(T)/floorplan/rtx_top.odb: $(T)/floorplan/inputs.sha | $(T)/synth/rtx_top.v $(P
 	$(call run_openroad,flow/rtx_top/floorplan.tcl,$(@D))
 
 $(eval $(call openroad_stage,rtx_top,pdn,floorplan,$(T)/floorplan/rtx_top.odb,))
-$(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINTS)))
+# The top's chains run through the partition's, which are traced in its
+# placed database.
+$(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINTS) flow/rtx_top/scan.tcl $(P)/place/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb,$(CONSTRAINTS)))
+
+# Hold is repaired with the fast corner alone, views included.
+$(T)/hold/inputs.sha: $(T)/cts/inputs.sha FORCE
+	$(call hash_inputs,$@,$(T)/cts/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/hold.tcl $(CONSTRAINTS))
+
+$(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/cts/rtx_top.odb
+	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),CORNER=fast)
+
+$(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_top,final,route,$(T)/route/rtx_top.odb,$(CONSTRAINTS)))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
 rtx_top-pdn:       $(T)/pdn/rtx_top.odb
 rtx_top-place:     $(T)/place/rtx_top.odb
-top:               rtx_top-place
+rtx_top-cts:       $(T)/cts/rtx_top.odb
+rtx_top-hold:      $(T)/hold/rtx_top.odb
+rtx_top-route:     $(T)/route/rtx_top.odb
+rtx_top-final:     $(T)/final/rtx_top.odb
+top:               rtx_top-final
 
 synth: rtx_partition-synth rtx_top-synth
 
@@ -225,6 +242,12 @@ signoff: $(P)/place/rtx_partition.odb $(T)/place/rtx_top.odb
 	exit $$status
 
 # ============================================================================
+# Own simulations
+# ============================================================================
+include tests/sim.mk
+include tests/scan.mk
+
+# ============================================================================
 # Reference model
 # ============================================================================
 ifneq ($(wildcard model/model.mk),)
@@ -238,9 +261,11 @@ endif
 # Housekeeping
 # ============================================================================
 clean-partition:
-	rm -rf $(P)/synth $(P)/floorplan $(P)/pdn $(P)/place $(P)/views $(P)/check_*
+	rm -rf $(P)/synth $(P)/floorplan $(P)/pdn $(P)/place $(P)/cts $(P)/global_route $(P)/route \
+	  $(P)/final $(P)/views $(P)/check_*
 
 clean-top:
-	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/check_*
+	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/cts $(T)/hold $(T)/global_route \
+	  $(T)/route $(T)/final $(T)/check_*
 
 FORCE:

@@ -325,12 +325,16 @@ The design differs from the plan in the items below.
 * Forwarding the data of a pending write to a younger read of its address is
   allowed by the architecture but not built. Such a read waits on its bank
   behind the write and reads the written value.
-
-The following item is open.
-
-* The top's own logic, 50,831 cells at the first synthesis and 45,035 at
-  ``LOOKAHEAD`` 6 (run 007), is above the sign-off size limit of 42,000
-  (specification, section 9.1).
+* ``STAGING_DEPTH`` is 8, not 16. Each line holds that many credits, so the
+  staging buffer of a line and a quarter of an ingress FIFO are 8 bytes deep.
+  The credit loop takes 22 to 25 clk_il cycles without bank waits, and 8
+  credits last 40.9 cycles at the goal rate of 0.196 bytes per cycle and
+  line, while 4 would not cover the loop. The scheduler's cycle model gives
+  3398 to 3495 bytes per 1000 clk_il cycles at depth 8 (goal 3130), and the
+  bench measures 3578 in ``+test=workload`` and 3445 in ``+test=staggered``.
+  The partition's default credit count and the ``PARAMS`` field follow it.
+  The top's own logic fell from 45,035 to 37,605 cells (9,075 flops), under
+  the sign-off size limit of 42,000 (specification, section 9.1).
 
 Lines in which every byte bypasses the banks (D = 1) shared one bypass per
 clk_il cycle in the first scheduler, 1000 bytes per 1000 clk_il cycles in

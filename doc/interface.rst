@@ -216,7 +216,7 @@ Offset   Name         Access  Bits     Field                                    
 0x000    ID           RO      [31:0]   block identifier                              0x52545831
 0x004    LINE_ENABLE  RW      [15:0]   enable of line *l* in bit *l*                 0x0000FFFF
 0x008    PARAMS       RO      [3:0]    ``LOOKAHEAD``, as built                       6
-                              [15:8]   ``STAGING_DEPTH``                             16
+                              [15:8]   ``STAGING_DEPTH``                             8
 =======  ===========  ======  =======  ============================================  ===========
 
 4.2 Line registers
@@ -410,7 +410,7 @@ line, having been sent while its ready bit was still high, is dropped and not
 counted. An RRC word for a disabled line is dropped, and none of its NACKs is
 counted. A lane request of a disabled line gives no strobe and is not counted
 as an underflow. ``il_credit`` pulses of a disabled line are ignored, because
-its credits are held at 16. Bytes of the line still in the top's ingress FIFO
+its credits are held at 8. Bytes of the line still in the top's ingress FIFO
 or scheduler window when it is disabled are discarded.
 
 5.15 Configuration changes

@@ -52,7 +52,7 @@ the first synthesis, as section 9.1 derives, and the others are fixed.
 Parameter           Value    Meaning
 ==================  =======  ===================================================
 ``LOOKAHEAD``       6        scheduler window in clk_il cycles, 6 to 12 legal
-``STAGING_DEPTH``   16       staging entries per line, also the line's credits
+``STAGING_DEPTH``   8        staging entries per line, also the line's credits
 lines               16       four per partition
 store slots         4        per line, 2048 bytes each
 banks               8        512 x 64 bits, used by all lines
@@ -411,15 +411,23 @@ every replay.
 -----------
 
 Every byte on ``il_*`` takes one credit of its line. Each line has a credit
-counter that is set to ``STAGING_DEPTH`` (16) by reset and by disabling the
+counter that is set to ``STAGING_DEPTH`` (8) by reset and by disabling the
 line, decremented for every byte sent and incremented for every
 ``il_credit[l]`` pulse. A line sends two bytes only with two credits, and one
 byte with one.
 
 A credit returns when the byte's staging entry is popped at the lane, so the
-16 credits cover a line's whole loop from the sender to the lane. They keep a
-line at 22.5 MB/s as long as the loop takes less than 16 / 22.5 MB/s = 711 ns
-(40 clk_port cycles).
+8 credits cover a line's whole loop from the sender to the lane. They keep a
+line at 22.5 MB/s as long as the loop takes less than 8 / 22.5 MB/s = 356 ns
+(40 clk_il cycles). The cycle model of section 6.5 takes the loop without
+bank waits as 25 clk_il cycles: 10 from the sender to the scheduler, 3 from
+the grant to the staging write and 12 from the lane pop to the returned
+credit. The remaining 15 cycles cover the wait in the scheduler window and for
+the next lane_clk edge. With 8 credits and ``LOOKAHEAD`` 6 the cycle model
+(option ``--staging 8``) gives 3.40 to 3.50 bytes per clk_il cycle over its
+four load cases, against 3.38 to 3.75 with 16. Four credits would allow only
+20 cycles, less than the loop itself. ``STAGING_DEPTH`` must be a power of
+two, because *seq* and the ingress FIFO pointers wrap at their width.
 
 5.8 RS encoder
 --------------
@@ -459,7 +467,7 @@ toggle bit that the reader samples.
 Each partition has one ingress FIFO at the scheduler, written on clk_port and
 read on clk_il. An entry is one byte with its local line ({line[1:0],
 data[7:0]}), and a pair from ``il_*`` is written as two entries. The depth of
-64 entries holds every credit of the four lines (4 x 16), so the FIFO never
+32 entries holds every credit of the four lines (4 x 8), so the FIFO never
 overflows and its head never waits for staging space.
 
 6.3 Interleaver addressing
@@ -568,7 +576,7 @@ budget. The delay cells are counted in the cell estimate.
 6.7 Staging and lanes
 ---------------------
 
-Each line has a staging buffer of ``STAGING_DEPTH`` (16) byte entries, written
+Each line has a staging buffer of ``STAGING_DEPTH`` (8) byte entries, written
 on clk_il at the byte's *seq* index and read on clk_sym in *seq* order. A lane
 request ``lane_req[l]`` sampled at a lane_clk edge is answered at the next
 lane_clk edge. If the head entry is filled, the head byte is driven on
@@ -931,7 +939,7 @@ rtx_retransmit     1 line, 3 slots, HISTORY 1,   4 lines, 4 slots, HISTORY 2,
                    word
 rtx_scheduler      2 lines, 2 banks and the      16 lines, 8 banks and the bypass,
                    bypass, LOOKAHEAD 3, I = 5,   LOOKAHEAD 6, per-line profiles,
-                   D = 2, L = 5, STAGING_DEPTH   STAGING_DEPTH 16
+                   D = 2, L = 5, STAGING_DEPTH   STAGING_DEPTH 8
                    5
 =================  ============================  ==================================
 

@@ -114,7 +114,7 @@ outcome, and is counted as dropped when a new DTU passes its boundary.
 
 At the end of a run the bench stops its RRC words, the source and the lane
 requests, waits 300 clk_il cycles, and reads all five counters of every line.
-With the lanes stopped, a line has sent at most 16 bytes beyond the last
+With the lanes stopped, a line has sent at most 8 bytes beyond the last
 strobe (its credits), so at most one DTU start is unseen. The checks are
 listed below.
 
@@ -360,7 +360,7 @@ be unaffected. ``apb_ready`` must stay low while ``presetn`` is low.
 -------------
 
 With the lanes idle the run reads every register after reset: ``ID``,
-``LINE_ENABLE``, ``PARAMS`` (``LOOKAHEAD`` from 6 to 12, ``STAGING_DEPTH`` 16), all
+``LINE_ENABLE``, ``PARAMS`` (``LOOKAHEAD`` from 6 to 12, ``STAGING_DEPTH`` 8), all
 configuration reset values, ``DTU_COUNT`` of 1 (the first DTU starts on the
 first credits) and the other counters at 0. It checks ``apb_slverr`` on writes
 to read-only registers and on unmapped addresses, that such writes change

@@ -9,7 +9,7 @@ package rtx_tb_pkg;
   // ==========================================================================
 
   localparam int LINES         = 16;
-  localparam int STAGING_DEPTH = 16;
+  localparam int STAGING_DEPTH = 8;
 
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_LINE_ENABLE = 12'h004;

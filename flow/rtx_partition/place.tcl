@@ -31,6 +31,39 @@ set_dft_config -max_chains 4 -clock_mixing no_mix \
   -scan_in_name_pattern  "scan_in\[{}\]" \
   -scan_out_name_pattern "scan_out\[{}\]"
 execute_dft_plan
+
+# The stitcher may follow a synchronizer's first stage with any flop, whose
+# scan input then loads the first stage. Each first stage is moved in its
+# chain to just ahead of its own second stage, so that it drives nothing
+# else and no chain ends on it.
+proc reconnect { iterm net } {
+  $iterm disconnect
+  $iterm connect $net
+}
+set block [ord::get_db_block]
+foreach first [$block getInsts] {
+  if { ![string match *.stage1* [$first getName]] } {
+    continue
+  }
+  set second   [$block findInst [string map {stage1 stage2} [$first getName]]]
+  set output   [[$first findITerm Q] getNet]
+  set previous [[$first findITerm SCD] getNet]
+  if { [[$second findITerm SCD] getNet] eq $output } {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      reconnect $iterm $previous
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  reconnect [$first findITerm SCD] [[$second findITerm SCD] getNet]
+  reconnect [$second findITerm SCD] $output
+  puts "scan: [$first getName] moved ahead of [$second getName]"
+}
 eliminate_dead_logic
 estimate_parasitics -placement
 

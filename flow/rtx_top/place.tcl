@@ -21,8 +21,10 @@ unset_case_analysis $test_ports
 buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven
 
-# The top's chains run through the partitions' chains and are not stitched
-# yet, so only the scan flops are in place at this level.
+# ----------------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

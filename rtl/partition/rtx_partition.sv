@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rtx_partition #(
-  parameter int STAGING_DEPTH  = 16,
+  parameter int STAGING_DEPTH  = 8,
   parameter int PTM_ROUND_TRIP = 6
 ) (
   input  logic        clk_port,

@@ -2,7 +2,9 @@
 // rtx_ingress_fifo.sv  Partition byte FIFO towards the interleaver
 // ============================================================================
 
-module rtx_ingress_fifo (
+module rtx_ingress_fifo #(
+  parameter int STAGING_DEPTH = 8
+) (
   input  logic        clk_port,
   input  logic        rst_port_n,
   input  logic        clk_il,
@@ -21,7 +23,11 @@ module rtx_ingress_fifo (
   input  logic        head_pop
 );
 
-  localparam int DEPTH = 64;
+  // Every byte in the FIFO holds a credit of one of the four lines, so the
+  // FIFO never holds more than four times the staging depth and no full
+  // check is needed.
+  localparam int DEPTH      = 4 * STAGING_DEPTH;
+  localparam int INDEX_BITS = $clog2(DEPTH);
 
   // ==========================================================================
   // Input register, clk_port
@@ -54,21 +60,18 @@ module rtx_ingress_fifo (
   // byte is written in the first cycle and the second byte, if any, in the
   // cycle that ends with the next clk_port edge (port_edge), so every entry
   // has a single data source.
-  logic       write;
-  logic [9:0] write_entry;
-  logic [6:0] write_pointer_q;
+  logic                write;
+  logic [9:0]          write_entry;
+  logic [INDEX_BITS:0] write_pointer_q;
 
   assign write       = valid_q & (~port_edge | count_q);
   assign write_entry = port_edge ? {line_q, data_q[7:0]} : {line_q, data_q[15:8]};
 
-  // Every byte in the FIFO holds a credit of one of the four lines, so the
-  // FIFO never holds more than four times the staging depth and no full
-  // check is needed.
   always_ff @(posedge clk_il or negedge rst_il_n) begin
     if (!rst_il_n) begin
-      write_pointer_q <= 7'd0;
+      write_pointer_q <= '0;
     end else if (write) begin
-      write_pointer_q <= write_pointer_q + 7'd1;
+      write_pointer_q <= write_pointer_q + 1'b1;
     end
   end
 
@@ -84,7 +87,7 @@ module rtx_ingress_fifo (
 
     rtx_clock_gate u_gate_entry (
       .clk         (clk_il),
-      .enable      (write & (write_pointer_q[5:0] == e[5:0])),
+      .enable      (write & (write_pointer_q[INDEX_BITS-1:0] == INDEX_BITS'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -100,23 +103,23 @@ module rtx_ingress_fifo (
   // Read side, clk_il
   // ==========================================================================
 
-  logic [6:0] read_pointer_q;
-  logic       stored;
-  logic       load_head;
-  logic       head_clk;
-  logic       head_valid_q;
-  logic [9:0] head_q;
+  logic [INDEX_BITS:0] read_pointer_q;
+  logic                stored;
+  logic                load_head;
+  logic                head_clk;
+  logic                head_valid_q;
+  logic [9:0]          head_q;
 
   assign stored    = (write_pointer_q != read_pointer_q);
   assign load_head = stored & (~head_valid_q | head_pop);
 
   always_ff @(posedge clk_il or negedge rst_il_n) begin
     if (!rst_il_n) begin
-      read_pointer_q <= 7'd0;
+      read_pointer_q <= '0;
       head_valid_q   <= 1'b0;
     end else begin
       if (load_head) begin
-        read_pointer_q <= read_pointer_q + 7'd1;
+        read_pointer_q <= read_pointer_q + 1'b1;
       end
       if (load_head) begin
         head_valid_q <= 1'b1;
@@ -134,7 +137,7 @@ module rtx_ingress_fifo (
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= entry_value[read_pointer_q[5:0]];
+    head_q <= entry_value[read_pointer_q[INDEX_BITS-1:0]];
   end
 
   assign head_valid = head_valid_q;

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module rtx_interleaver #(
-  parameter int LOOKAHEAD = 6
+  parameter int LOOKAHEAD     = 6,
+  parameter int STAGING_DEPTH = 8
 ) (
   input  logic         clk_il,
   input  logic         clk_sym,
@@ -33,8 +34,7 @@ module rtx_interleaver #(
   output logic [15:0]  underflow_pulse
 );
 
-  localparam int STAGING_DEPTH = 16;
-  localparam int SEQ_BITS      = $clog2(STAGING_DEPTH);
+  localparam int SEQ_BITS = $clog2(STAGING_DEPTH);
 
   // test_mode is in the port list for the top's wiring; sym_edge is already
   // forced high in shift mode, so nothing here needs it

@@ -4,7 +4,7 @@
 
 module rtx_top #(
   parameter int LOOKAHEAD     = 6,
-  parameter int STAGING_DEPTH = 16
+  parameter int STAGING_DEPTH = 8
 ) (
   input  logic         clk_il,
   // The divider samples rst_n as data through a synchronizer, so that it
@@ -265,7 +265,9 @@ module rtx_top #(
     .stat_packet    (stat_packet[3:0])
   );
 
-  rtx_ingress_fifo u_ingress0 (
+  rtx_ingress_fifo #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ingress0 (
     .clk_port   (clk_port),
     .rst_port_n (rst_port_n),
     .clk_il     (clk_il),
@@ -322,7 +324,9 @@ module rtx_top #(
     .stat_packet    (stat_packet[7:4])
   );
 
-  rtx_ingress_fifo u_ingress1 (
+  rtx_ingress_fifo #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ingress1 (
     .clk_port   (clk_port),
     .rst_port_n (rst_port_n),
     .clk_il     (clk_il),
@@ -379,7 +383,9 @@ module rtx_top #(
     .stat_packet    (stat_packet[11:8])
   );
 
-  rtx_ingress_fifo u_ingress2 (
+  rtx_ingress_fifo #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ingress2 (
     .clk_port   (clk_port),
     .rst_port_n (rst_port_n),
     .clk_il     (clk_il),
@@ -436,7 +442,9 @@ module rtx_top #(
     .stat_packet    (stat_packet[15:12])
   );
 
-  rtx_ingress_fifo u_ingress3 (
+  rtx_ingress_fifo #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ingress3 (
     .clk_port   (clk_port),
     .rst_port_n (rst_port_n),
     .clk_il     (clk_il),
@@ -465,7 +473,8 @@ module rtx_top #(
   // ==========================================================================
 
   rtx_interleaver #(
-    .LOOKAHEAD (LOOKAHEAD)
+    .LOOKAHEAD     (LOOKAHEAD),
+    .STAGING_DEPTH (STAGING_DEPTH)
   ) u_interleaver (
     .clk_il          (clk_il),
     .clk_sym         (clk_sym),

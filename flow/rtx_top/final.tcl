@@ -1,0 +1,26 @@
+# ============================================================================
+# final.tcl  Top fill, layout stream and extracted timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_root lib final.tcl]
+
+open_stage route
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+set lefs [list $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set gds_files $kit_gds_files
+foreach macro $macros {
+  lappend lefs $kit_root/sg13g2_sram/lef/$macro.lef
+  lappend gds_files [kit_macro_gds $macro]
+}
+lappend lefs {*}$extra_lefs
+lappend gds_files [file join $build_root rtx_partition final rtx_partition.gds]
+finish_level $gds_files $lefs
+
+report_extracted final
+check_antennas -report_file [file join [stage_dir final] antenna.rpt]
+save_layout_image [file join [stage_dir final] layout.png] 2600
