@@ -94,20 +94,32 @@ partition:               rtx_partition-final
 # ----------------------------------------------------------------------------
 # Abstract and timing models, one corner a session
 # ----------------------------------------------------------------------------
-# The fast and typical models must not see the slow corner's clock-to-output,
-# so each corner is written by a session of its own. The LEF comes last.
-PARTITION_VIEWS := $(P)/views/rtx_partition.lef \
-                   $(foreach corner,slow typ fast,$(P)/views/rtx_partition_$(corner).lib)
+# The abstract comes from the placed partition, whose rails, straps and
+# macros already occupy every layer, so the top can be placed while the
+# partition is routed. The fast and typical models must not see the slow
+# corner's clock-to-output, so each corner is written by a session of its
+# own, from the final layout.
+PARTITION_LIBS  := $(foreach corner,slow typ fast,$(P)/views/rtx_partition_$(corner).lib)
+PARTITION_VIEWS := $(P)/views/rtx_partition.lef $(PARTITION_LIBS)
+
+$(P)/views/abstract.sha: $(P)/place/inputs.sha FORCE
+	$(call hash_inputs,$@,$(P)/place/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/abstract.tcl)
+
+$(P)/views/rtx_partition.lef: $(P)/views/abstract.sha | $(P)/place/rtx_partition.odb
+	$(call run_openroad,flow/rtx_partition/abstract.tcl,$(@D)/abstract_fast,CORNER=fast)
+	$(call run_openroad,flow/rtx_partition/abstract.tcl,$(@D)/abstract_typ,CORNER=typ)
+	$(call run_openroad,flow/rtx_partition/abstract.tcl,$(@D)/abstract_slow,CORNER=slow)
 
 $(P)/views/inputs.sha: $(P)/final/inputs.sha FORCE
 	$(call hash_inputs,$@,$(P)/final/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/views.tcl $(CONSTRAINTS))
 
-$(P)/views/rtx_partition.lef: $(P)/views/inputs.sha | $(P)/final/rtx_partition.odb
+$(P)/views/rtx_partition_slow.lib: $(P)/views/inputs.sha | $(P)/final/rtx_partition.odb
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/fast,CORNER=fast)
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/typ,CORNER=typ)
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/slow,CORNER=slow)
 
-views: $(P)/views/rtx_partition.lef
+abstract: $(P)/views/rtx_partition.lef
+views: $(P)/views/rtx_partition.lef $(P)/views/rtx_partition_slow.lib
 	@ls -l $(PARTITION_VIEWS)
 
 # ============================================================================
@@ -124,8 +136,8 @@ $(T)/synth/rtx_top.v: $(T)/synth/inputs.sha
 
 # The top's floorplan reads the partition's abstract, so the partition's
 # views are among its inputs.
-$(T)/floorplan/inputs.sha: $(T)/synth/inputs.sha $(P)/views/inputs.sha FORCE
-	$(call hash_inputs,$@,$(T)/synth/inputs.sha $(P)/views/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/floorplan.tcl $(CONSTRAINTS))
+$(T)/floorplan/inputs.sha: $(T)/synth/inputs.sha $(P)/views/abstract.sha FORCE
+	$(call hash_inputs,$@,$(T)/synth/inputs.sha $(P)/views/abstract.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/floorplan.tcl $(CONSTRAINTS))
 
 $(T)/floorplan/rtx_top.odb: $(T)/floorplan/inputs.sha | $(T)/synth/rtx_top.v $(P)/views/rtx_partition.lef
 	$(call run_openroad,flow/rtx_top/floorplan.tcl,$(@D))
@@ -134,7 +146,8 @@ $(eval $(call openroad_stage,rtx_top,pdn,floorplan,$(T)/floorplan/rtx_top.odb,))
 # The top's chains run through the partition's, which are traced in its
 # placed database.
 $(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINTS) flow/rtx_top/scan.tcl $(P)/place/inputs.sha))
-$(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb,$(CONSTRAINTS)))
+# From the clock tree on, the top times the partition by its final views.
+$(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) $(P)/views/inputs.sha))
 
 # Hold is repaired with the fast corner alone, views included.
 $(T)/hold/inputs.sha: $(T)/cts/inputs.sha FORCE
@@ -181,22 +194,24 @@ check-floorplan-case: $(P)/place/rtx_partition.odb
 early-partition: $(P)/place/rtx_partition.odb
 	$(SIGNOFF) signoff/rtx_partition.toml --early $(P)/place/rtx_partition.odb --out $(BUILD)/signoff/early_partition
 
+# The partition is timed by its placed model here, since CI routes no level.
 early-top: $(T)/place/rtx_top.odb
-	$(SIGNOFF) signoff/rtx_top.toml --early $(T)/place/rtx_top.odb --out $(BUILD)/signoff/early_top
+	$(SIGNOFF) signoff/rtx_top.toml --early $(T)/place/rtx_top.odb --out $(BUILD)/signoff/early_top \
+	  -D partition_models=$(P)/views/placed
 
 early: early-partition early-top
 
 # Testbench, design and mutants of each level, each in its own folder
 bench-partition:
-	$(SIGNOFF) signoff/rtx_partition.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_partition
+	$(SIGNOFF) signoff/rtx_partition.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_partition
 
 bench-top:
-	$(SIGNOFF) signoff/rtx_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) signoff/rtx_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 
 # Every CI step runs, and the closing line counts them. The function checks
 # and the layout steps run side by side, each group on THREADS cores.
-CI_FUNCTION := bench-partition bench-top
-CI_LAYOUT   := ci-flow early-partition early-top check-floorplan
+CI_FUNCTION := bench-partition bench-top sim-fourstate sim-fourstate-case sim-phase sim-phase-case
+CI_LAYOUT   := ci-flow early-partition early-top check-floorplan scan-sim
 
 define ci_group
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/$(1).*; \
@@ -224,7 +239,7 @@ ci:
 	@passed=$$(cat $(BUILD)/ci/*.result | grep -c '^PASS'); \
 	failed=$$(cat $(BUILD)/ci/*.result | grep -c '^FAIL'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq 6 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_FUNCTION) $(CI_LAYOUT)) ]
 
 # ============================================================================
 # Sign-off

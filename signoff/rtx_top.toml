@@ -5,6 +5,10 @@
 include = "signoff/rtx_top.limits.toml"
 design  = "design.json"
 
+# The routed partition's models; CI's early run points at the placed ones.
+[vars]
+partition_models = "build/rtx_partition/views"
+
 [files]
 synth = "build/rtx_top/synth/rtx_top.v"
 odb   = "build/rtx_top/final/rtx_top.odb"
@@ -48,7 +52,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 name = "rtx_partition"
 lef  = "build/rtx_partition/views/rtx_partition.lef"
 gds  = "build/rtx_partition/final/rtx_partition.gds"
-lib  = { slow = "build/rtx_partition/views/rtx_partition_slow.lib", typical = "build/rtx_partition/views/rtx_partition_typ.lib", fast = "build/rtx_partition/views/rtx_partition_fast.lib" }
+lib  = { slow = "$partition_models/rtx_partition_slow.lib", typical = "$partition_models/rtx_partition_typ.lib", fast = "$partition_models/rtx_partition_fast.lib" }
 
 # ============================================================================
 # Scan

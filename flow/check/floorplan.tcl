@@ -3,6 +3,7 @@
 # ============================================================================
 
 set level $::env(LEVEL)
+set placed_partition 1
 source [file join [file dirname [file dirname [file normalize [info script]]]] $level setup.tcl]
 
 # ----------------------------------------------------------------------------
@@ -22,7 +23,7 @@ set targets(rtx_top) {
   top_layer    TopMetal2
   supply_layer TopMetal2
   chains       17
-  stitched     0
+  stitched     1
   halo         20.0
   channel      40.0
   pin_sides    {ptm_* west lane_* east rrc_* east apb_* south
@@ -254,6 +255,25 @@ foreach cell $cells {
 verdict scan_flops [expr {[llength $plain] == 0 && $scan > 0}] \
   "$scan scan flops, [llength $plain] plain [join [lrange $plain 0 2] {, }]"
 
+# The flop that drives a chain's output, through the port buffers
+proc chain_end { net } {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [lmap iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } continue
+      set iterm
+    }]
+    if { [llength $driver] == 0 } {
+      return {}
+    }
+    set inst [[lindex $driver 0] getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $driver
+}
+
 set missing {}
 set ends {}
 for {set chain 0} {$chain < $target(chains)} {incr chain} {
@@ -264,10 +284,7 @@ for {set chain 0} {$chain < $target(chains)} {incr chain} {
       continue
     }
     if { $target(stitched) && [string match scan_out* $port] } {
-      set driver [lmap iterm [[$bterm getNet] getITerms] {
-        if { ![$iterm isOutputSignal] } continue
-        set iterm
-      }]
+      set driver [chain_end [$bterm getNet]]
       set master [expr {[llength $driver] ? [[[lindex $driver 0] getInst] getMaster] : "NULL"}]
       if { $master eq "NULL" || [string match sg13g2_tie* [$master getName]] } {
         lappend missing "$port unstitched"

@@ -37,6 +37,3 @@ extract_parasitics -ext_model_file $kit_rcx_rules
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   [file join $views ${design}_$corner.lib]
-if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
-}

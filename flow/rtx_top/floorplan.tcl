@@ -2,6 +2,7 @@
 # floorplan.tcl  Top outline, partitions, banks, pins and scan flops
 # ============================================================================
 
+set placed_partition 1
 source [file join [file dirname [info script]] setup.tcl]
 
 open_netlist [file join $build_dir synth $design.v]

@@ -2,6 +2,7 @@
 # pdn.tcl  Top power grid
 # ============================================================================
 
+set placed_partition 1
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage floorplan

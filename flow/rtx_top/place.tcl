@@ -2,6 +2,7 @@
 # place.tcl  Top placement and placed timing
 # ============================================================================
 
+set placed_partition 1
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage pdn

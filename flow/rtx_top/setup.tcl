@@ -27,7 +27,13 @@ if { [info exists ::env(CORNER)] } {
 set partition_views [file join $build_root rtx_partition views]
 set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set extra_lefs [list [file join $partition_views rtx_partition.lef]]
-set extra_libs [list [file join $partition_views rtx_partition_$corner.lib]]
+# The floorplan and placement time the partition by its placed model, and
+# every later stage by the final one.
+set partition_model [file join $partition_views rtx_partition_$corner.lib]
+if { [info exists ::placed_partition] } {
+  set partition_model [file join $partition_views placed rtx_partition_$corner.lib]
+}
+set extra_libs [list $partition_model]
 
 set sdc_func   [file join $flow_root constraints ${design}_func.sdc]
 
