@@ -118,6 +118,15 @@ $(P)/views/rtx_partition_slow.lib: $(P)/views/inputs.sha | $(P)/final/rtx_partit
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/typ,CORNER=typ)
 	$(call run_openroad,flow/rtx_partition/views.tcl,$(@D)/slow,CORNER=slow)
 
+# Models of the built tree, on placement parasitics, for the top's tree
+$(P)/views/cts.sha: $(P)/cts/inputs.sha FORCE
+	$(call hash_inputs,$@,$(P)/cts/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl flow/rtx_partition/views.tcl $(CONSTRAINTS))
+
+$(P)/views/cts/rtx_partition_slow.lib: $(P)/views/cts.sha | $(P)/cts/rtx_partition.odb
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(P)/views/cts_fast,CORNER=fast VIEW_STAGE=cts)
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(P)/views/cts_typ,CORNER=typ VIEW_STAGE=cts)
+	$(call run_openroad,flow/rtx_partition/views.tcl,$(P)/views/cts_slow,CORNER=slow VIEW_STAGE=cts)
+
 abstract: $(P)/views/rtx_partition.lef
 views: $(P)/views/rtx_partition.lef $(P)/views/rtx_partition_slow.lib
 	@ls -l $(PARTITION_VIEWS)
@@ -146,8 +155,10 @@ $(eval $(call openroad_stage,rtx_top,pdn,floorplan,$(T)/floorplan/rtx_top.odb,))
 # The top's chains run through the partition's, which are traced in its
 # placed database.
 $(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINTS) flow/rtx_top/scan.tcl $(P)/place/inputs.sha))
-# From the clock tree on, the top times the partition by its final views.
-$(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) $(P)/views/inputs.sha))
+# From the clock tree on, the top times the partition by the models of its
+# built tree, so that the top need not wait for the partition's routing.
+# Sign-off times it by the routed partition's models.
+$(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb $(P)/views/cts/rtx_partition_slow.lib,$(CONSTRAINTS) $(P)/views/cts.sha))
 
 # Hold is repaired with the fast corner alone, views included.
 $(T)/hold/inputs.sha: $(T)/cts/inputs.sha FORCE

@@ -1,11 +1,22 @@
 # ============================================================================
-# views.tcl  Partition abstract and timing model, one corner
+# views.tcl  Partition timing model, one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# VIEW_STAGE=cts writes the model of the built tree, on placement
+# parasitics, into views/cts. The top's tree is built against it while the
+# partition is routed.
+set stage final
+if { [info exists ::env(VIEW_STAGE)] } {
+  set stage $::env(VIEW_STAGE)
+}
 set views [stage_dir views]
-open_stage final
+if { $stage ne "final" } {
+  set views [file join $views $stage]
+  file mkdir $views
+}
+open_stage $stage
 
 # ----------------------------------------------------------------------------
 # Constraints without drivers
@@ -26,13 +37,17 @@ foreach sdc [glob [file join [file dirname $sdc_func] *.sdc]] {
 set ::clock_tree_built 1
 read_constraints [file join $sdc_copy [file tail $sdc_func]]
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_rcx_rules
+if { $stage eq "final" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_rcx_rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The arcs carry the partition's own clock insertion from the routed tree.
+# The arcs carry the partition's own clock insertion from its tree.
 # The model carries no source latency, so the top adds the tree it builds.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design \

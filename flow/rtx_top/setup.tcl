@@ -28,8 +28,8 @@ set partition_views [file join $build_root rtx_partition views]
 set macros     {RM_IHPSG13_1P_512x64_c2_bm_bist}
 set extra_lefs [list [file join $partition_views rtx_partition.lef]]
 # The floorplan and placement time the partition by its placed model, and
-# every later stage by the final one.
-set partition_model [file join $partition_views rtx_partition_$corner.lib]
+# every later stage by the model of its built tree.
+set partition_model [file join $partition_views cts rtx_partition_$corner.lib]
 if { [info exists ::placed_partition] } {
   set partition_model [file join $partition_views placed rtx_partition_$corner.lib]
 }
