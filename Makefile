@@ -255,23 +255,42 @@ ci:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Clock tree, routing and GDS are not built yet, so the full runs name what
-# they miss and fail.
-signoff: $(P)/place/rtx_partition.odb $(T)/place/rtx_top.odb
-	@status=0; \
-	for level in rtx_partition rtx_top; do \
-	  for file in $(BUILD)/$$level/final/$$level.odb $(BUILD)/$$level/final/$$level.gds; do \
-	    [ -f $$file ] || { echo "missing: $$file (no clock tree, routing or GDS stage yet)"; status=1; }; \
-	  done; \
-	  $(SIGNOFF) signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+# Both levels to GDS, the sign-off command on each (the partition first, as
+# the top's levels check reads its run), then the project's own checks of
+# what the command does not measure. Every step runs, and the closing line
+# counts them.
+SIGNOFF_STEPS := signoff-partition signoff-top check-flat-timing check-clock-tree \
+                 check-utilization check-ir scan-sim-final sim-fourstate sim-phase
+
+signoff-partition: $(P)/final/rtx_partition.odb
+	$(SIGNOFF) signoff/rtx_partition.toml
+
+signoff-top: $(T)/final/rtx_top.odb $(P)/views/rtx_partition_slow.lib
+	$(SIGNOFF) signoff/rtx_top.toml
+
+scan-sim-final: $(P)/final/rtx_partition.odb $(T)/final/rtx_top.odb
+	$(MAKE) --no-print-directory scan-sim STAGE=final
+
+signoff: $(P)/final/rtx_partition.odb $(P)/views/rtx_partition_slow.lib $(T)/final/rtx_top.odb
+	@mkdir -p $(BUILD)/signoff_steps; rm -f $(BUILD)/signoff_steps/result; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
+	    echo "PASS $$step" | tee -a $(BUILD)/signoff_steps/result; \
+	  else \
+	    echo "FAIL $$step, log $(BUILD)/signoff_steps/$$step.log" | tee -a $(BUILD)/signoff_steps/result; \
+	  fi; \
 	done; \
-	exit $$status
+	passed=$$(grep -c '^PASS' $(BUILD)/signoff_steps/result); \
+	failed=$$(grep -c '^FAIL' $(BUILD)/signoff_steps/result); \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]
 
 # ============================================================================
 # Own simulations
 # ============================================================================
 include tests/sim.mk
 include tests/scan.mk
+include flow/check/checks.mk
 
 # ============================================================================
 # Reference model

@@ -1,0 +1,155 @@
+# ============================================================================
+# checks.mk  Flat timing, clock tree, utilization and IR-drop checks
+# ============================================================================
+
+BUILD         ?= build
+THREADS       ?= 3
+CHECKS        := $(BUILD)/checks
+CHECK_TIMEOUT ?= 3600
+CHECK_STA     := sta -no_init -no_splash -exit
+CHECK_PYTHON  ?= python3
+
+.PHONY: check-flat-timing check-clock-tree check-utilization check-ir \
+        check-flat-timing-case check-clock-tree-case check-utilization-case check-ir-case \
+        flat-timing-case-run clock-tree-case-run
+
+# ============================================================================
+# Inputs
+# ============================================================================
+# The flat checks read the views that each level's sign-off run writes.
+# FLAT_FROM=place reads the placed netlists without parasitics instead, for
+# development; such a run prints its tables and always fails.
+ifeq ($(FLAT_FROM),place)
+FLAT_TOP_NETLIST       ?= $(BUILD)/rtx_top/place/rtx_top.v
+FLAT_PARTITION_NETLIST ?= $(BUILD)/rtx_partition/place/rtx_partition.v
+FLAT_TOP_SPEF          ?= none
+FLAT_PARTITION_SPEF    ?= none
+else
+FLAT_TOP_NETLIST       ?= $(BUILD)/signoff/rtx_top/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(BUILD)/signoff/rtx_partition/layout/final.v
+FLAT_TOP_SPEF          ?= $(BUILD)/signoff/rtx_top/parasitics/{corner}.spef
+FLAT_PARTITION_SPEF    ?= $(BUILD)/signoff/rtx_partition/parasitics/{corner}.spef
+endif
+
+# UTILIZATION_STAGE=place for development; only the final layout can pass.
+UTILIZATION_STAGE   ?= final
+IR_PARTITION_REPORT ?= $(BUILD)/signoff/rtx_partition/report.json
+IR_TOP_REPORT       ?= $(BUILD)/signoff/rtx_top/report.json
+
+# ============================================================================
+# Flat timing and clock tree
+# ============================================================================
+# flat_check: part (timing or clocks), corners, report folder, case file
+# Each corner is a session of its own. A run that ends without its verdict,
+# or whose log shows an error or a SPEF the reader could not match, fails.
+define flat_check
+	@mkdir -p $(3)
+	@status=0; \
+	for corner in $(2); do \
+	  report=$(3)/$(1)_$$corner.rpt; log=$(3)/$(1)_$$corner.log; rm -f $$report; \
+	  echo "sta flow/check/flat_timing.tcl, $(1) at the $$corner corner"; \
+	  CORNER=$$corner PART=$(1) REPORT=$$report CASE='$(4)' THREADS=$(THREADS) \
+	  TOP_NETLIST='$(FLAT_TOP_NETLIST)' PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
+	  TOP_SPEF='$(FLAT_TOP_SPEF)' PARTITION_SPEF='$(FLAT_PARTITION_SPEF)' \
+	    timeout $(CHECK_TIMEOUT) $(CHECK_STA) flow/check/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  if [ -f $$report ]; then cat $$report; fi; \
+	  if grep -q -E "^Error|^Warning.*(spef|SPEF)" $$log; then grep -m 5 -E "^Error|^Warning.*(spef|SPEF)" $$log; \
+	    echo "FAIL $$(grep -c -E "^Error|^Warning.*(spef|SPEF)" $$log) errors or SPEF warnings in $$log"; status=1; fi; \
+	  if ! grep -q "^RESULT" $$report 2>/dev/null; then tail -5 $$log; echo "FAIL no verdict, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+check-flat-timing:
+	$(call flat_check,timing,slow fast,$(CHECKS)/flat_timing,)
+
+check-clock-tree:
+	$(call flat_check,clocks,slow fast,$(CHECKS)/clock_tree,)
+
+# ----------------------------------------------------------------------------
+# Bad inputs: each check must fail, and for the reason the case gives
+# ----------------------------------------------------------------------------
+flat-timing-case-run:
+	$(call flat_check,timing,slow,$(CHECKS)/flat_timing_case,tests/cases/check_flat_timing_slow_net.tcl)
+
+check-flat-timing-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-case-run; then \
+	  echo "FAIL check-flat-timing passed a slow net inside u_partition1"; exit 1; fi
+	@grep -q "^FAIL setup clk_port -> clk_port .* at u_partition1/" $(CHECKS)/flat_timing_case/timing_slow.rpt || \
+	  { echo "FAIL check-flat-timing did not name the slow net inside u_partition1"; exit 1; }
+	@echo "PASS check-flat-timing failed on the slow net inside u_partition1"
+
+clock-tree-case-run:
+	$(call flat_check,clocks,slow,$(CHECKS)/clock_tree_case,tests/cases/check_clock_tree_late_gate.tcl)
+
+check-clock-tree-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-case-run; then \
+	  echo "FAIL check-clock-tree passed a late clock gate inside u_partition2"; exit 1; fi
+	@grep -q "^FAIL clk_port insertion delay .* at u_partition2/" $(CHECKS)/clock_tree_case/clocks_slow.rpt || \
+	  { echo "FAIL check-clock-tree did not name the late sinks inside u_partition2"; exit 1; }
+	@echo "PASS check-clock-tree failed on the late clock gate inside u_partition2"
+
+# ============================================================================
+# Utilization and channels
+# ============================================================================
+# utilization_check: levels, report folder, case file
+define utilization_check
+	@mkdir -p $(2)
+	@status=0; \
+	for level in $(1); do \
+	  report=$(2)/utilization_$$level.rpt; rm -f $$report; \
+	  echo "openroad flow/check/utilization.tcl, $$level at the $(UTILIZATION_STAGE) stage"; \
+	  LEVEL=$$level STAGE=$(UTILIZATION_STAGE) REPORT=$$report CASE='$(3)' BUILD_DIR=$(abspath $(BUILD)) \
+	    timeout $(CHECK_TIMEOUT) openroad -threads $(THREADS) -no_init -exit \
+	    -log $(2)/utilization_$$level.log flow/check/utilization.tcl > /dev/null 2>&1 || status=1; \
+	  if [ -f $$report ]; then cat $$report; fi; \
+	  if ! grep -q "^RESULT" $$report 2>/dev/null; then tail -5 $(2)/utilization_$$level.log; \
+	    echo "FAIL no verdict, see $(2)/utilization_$$level.log"; status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+check-utilization:
+	$(call utilization_check,rtx_partition rtx_top,$(CHECKS)/utilization,)
+
+check-utilization-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) utilization-case-channel; then \
+	  echo "FAIL check-utilization passed a 60 um shift of u_partition3"; exit 1; fi
+	@grep -q "^FAIL channel u_partition2 to u_partition3" $(CHECKS)/utilization_case_channel/utilization_rtx_top.rpt || \
+	  { echo "FAIL check-utilization did not name the wide channel"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) utilization-case-cells; then \
+	  echo "FAIL check-utilization passed a partition with 10% more cells"; exit 1; fi
+	@grep -q "^FAIL utilization .* above the target 52%" $(CHECKS)/utilization_case_cells/utilization_rtx_partition.rpt || \
+	  { echo "FAIL check-utilization did not find the partition above its target"; exit 1; }
+	@echo "PASS check-utilization failed on the wide channel and on the extra cells"
+
+.PHONY: utilization-case-channel utilization-case-cells
+utilization-case-channel:
+	$(call utilization_check,rtx_top,$(CHECKS)/utilization_case_channel,$(abspath tests/cases/check_utilization_wide_channel.tcl))
+
+utilization-case-cells:
+	$(call utilization_check,rtx_partition,$(CHECKS)/utilization_case_cells,$(abspath tests/cases/check_utilization_extra_cells.tcl))
+
+# ============================================================================
+# IR drop of both levels added
+# ============================================================================
+check-ir:
+	@mkdir -p $(CHECKS)
+	$(CHECK_PYTHON) flow/check/ir_drop.py --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) \
+	  --report $(CHECKS)/ir_drop.rpt
+
+# Two bad inputs: a top drop that takes VDD over the limit, and a top report
+# without its VSS figure.
+check-ir-case:
+	@mkdir -p $(CHECKS)/ir_case
+	@if $(CHECK_PYTHON) flow/check/ir_drop.py --partition tests/cases/check_ir_partition.json \
+	  --top tests/cases/check_ir_top_over.json --report $(CHECKS)/ir_case/over.rpt; then \
+	  echo "FAIL check-ir passed 3.07% on VDD"; exit 1; fi
+	@grep -q "^FAIL VDD: 3.070% above 3.0%" $(CHECKS)/ir_case/over.rpt || \
+	  { echo "FAIL check-ir did not find VDD over the limit"; exit 1; }
+	@if $(CHECK_PYTHON) flow/check/ir_drop.py --partition tests/cases/check_ir_partition.json \
+	  --top tests/cases/check_ir_top_no_vss.json --report $(CHECKS)/ir_case/no_vss.rpt; then \
+	  echo "FAIL check-ir passed a report without VSS"; exit 1; fi
+	@grep -q "^FAIL rtx_top: no figure for VSS" $(CHECKS)/ir_case/no_vss.rpt || \
+	  { echo "FAIL check-ir did not find the missing VSS figure"; exit 1; }
+	@echo "PASS check-ir failed on VDD over the limit and on the missing VSS figure"
