@@ -22,7 +22,8 @@ RTL_COMMON    := $(sort $(wildcard rtl/common/*.sv))
 RTL_PARTITION := $(sort $(wildcard rtl/partition/*.sv))
 RTL_TOP       := $(sort $(wildcard rtl/top/*.sv))
 SYNTH_KIT     := flow/synth/kit.tcl flow/synth/abc_delay.script
-FLOW_LIB      := $(sort $(wildcard flow/lib/*.tcl))
+# Every stage reads these; the final stages also read flow/lib/final.tcl.
+FLOW_LIB      := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/report.tcl
 CONSTRAINTS   := $(sort $(wildcard flow/constraints/*.sdc))
 
 .DELETE_ON_ERROR:
@@ -80,7 +81,7 @@ $(eval $(call openroad_stage,rtx_partition,pdn,floorplan,$(P)/floorplan/rtx_part
 $(eval $(call openroad_stage,rtx_partition,place,pdn,$(P)/pdn/rtx_partition.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,cts,place,$(P)/place/rtx_partition.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,route,cts,$(P)/cts/rtx_partition.odb,$(CONSTRAINTS)))
-$(eval $(call openroad_stage,rtx_partition,final,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,final,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_partition-synth:     $(P)/synth/rtx_partition.v
 rtx_partition-floorplan: $(P)/floorplan/rtx_partition.odb
@@ -168,7 +169,7 @@ $(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/cts/rtx_top.odb
 	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),CORNER=fast)
 
 $(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS)))
-$(eval $(call openroad_stage,rtx_top,final,route,$(T)/route/rtx_top.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_top,final,route,$(T)/route/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb

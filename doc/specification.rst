@@ -805,6 +805,19 @@ delay, taken from its Liberty view, so partition and top registers on
 clk_port are clocked together. The forwarded clocks leave through one buffer
 each (``rtx_clock_buffer``) in the port registers' own branch.
 
+As built (``flow/rtx_top/cts.tcl``), the trunk is six ``sg13g2_buf_16``
+stages 800 um apart, 1.76 ns at the slow corner. Its end drives the divider's
+two gates, with the counter and the run flag's synchronizer beside them, and
+one root buffer for every other clk_il load. Each divider gate drives an
+``sg13g2_buf_16`` of its own. The tree builder then builds a tree below the
+root buffer, below each divider gate's buffer and below every clock gate of
+the RTL, with clusters of 8 sinks and ``sg13g2_buf_16`` repeaters 400 um
+apart. Since each of these trees is built on its own, the registers that no
+clock gate serves come about a gate and a subtree earlier than the gated
+ones. The script measures both means in each tree and puts
+``sg13g2_buf_4`` stages ahead of the free registers' tree for the difference
+(five for clk_il, four for clk_port and three for clk_sym in run 011).
+
 The limits are 6.0 ns of insertion delay to any sink, and 0.6 ns of skew
 within each clock and between clk_il and derived-clock registers that
 exchange data. The gated branches cost up to 0.33 ns of skew, which leaves
@@ -848,11 +861,15 @@ pclk domain alone. No chain ends on a synchronizer's first stage, and the
 divider is on no chain. A scan shift simulation runs every chain of the final
 netlists.
 
+The chains as stitched in run 011 are listed below.
+
 =====================================  ==================================
 Figure                                 Value
 =====================================  ==================================
-longest chain, rtx_partition           to be measured at scan insertion
-longest chain, rtx_top                 to be measured at scan insertion
+longest chain, rtx_partition           1154 flip-flops
+longest chain, rtx_top                 1715 flip-flops (1154 in the
+                                       partition, 561 at the top)
+chain 16, pclk domain                  88 flip-flops
 =====================================  ==================================
 
 

@@ -2,6 +2,25 @@
 # final.tcl  Fill, final database, layout stream and extracted timing
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Antennas left after detailed routing
+# ----------------------------------------------------------------------------
+# Each round puts diodes on the nets that still break the rule and routes
+# them again.
+proc repair_routed_antennas { rounds } {
+  set dir [stage_dir final]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    if { [check_antennas -report_file $dir/antenna_round$round.rpt] == 0 } {
+      return
+    }
+    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $dir/drc_round$round.rpt -verbose 1
+  }
+  if { [check_antennas -report_file $dir/antenna_left.rpt] != 0 } {
+    puts "antenna violations remain after $rounds rounds, see $dir/antenna_left.rpt"
+  }
+}
+
 # gds_files: the cells' and macros' own layouts, merged into the stream
 proc finish_level { gds_files lefs } {
   set dir [stage_dir final]
@@ -39,13 +58,13 @@ proc stream_layout { dir gds_files lefs } {
     --lef-files {*}$lefs --reference-dir $dir \
     --map-files $platform/sg13g2.map >@ stdout 2>@ stderr
   exec klayout -zz -rd design_name=$::design -rd in_def=$dir/$::design.def \
-    -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$dir/$::design.gds.tmp \
+    -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$dir/$::design.tmp.gds \
     -rd tech_file=$dir/klayout.lyt -rd layer_map=$platform/sg13g2.map \
     -r $::env(FLOW_HOME)/util/def2stream.py > $dir/stream.log 2>@ stderr
-  if { ![file exists $dir/$::design.gds.tmp] } {
+  if { ![file exists $dir/$::design.tmp.gds] } {
     error "layout stream failed, see $dir/stream.log"
   }
-  file rename -force $dir/$::design.gds.tmp $dir/$::design.gds
+  file rename -force $dir/$::design.tmp.gds $dir/$::design.gds
 }
 
 # ----------------------------------------------------------------------------

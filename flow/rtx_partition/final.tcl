@@ -18,6 +18,8 @@ foreach macro $macros {
   lappend lefs $kit_root/sg13g2_sram/lef/$macro.lef
   lappend gds_files [kit_macro_gds $macro]
 }
+set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
+repair_routed_antennas 3
 finish_level $gds_files $lefs
 
 report_extracted final
