@@ -332,7 +332,7 @@ first divided-clock edge after ``rst_n``       clk_il edges     3rd clk_il edge 
 first divided-clock edge after scan exit       clk_il edges     1st clk_il edge after ``test_mode`` falls
 ``lane_strobe[l]`` after ``rst_n`` rises       lane_clk edges   edge 11 (11 to 22 across the lanes)
 ``ptm_ready[l]`` after ``rst_n`` rises         ptm_clk edges    edge 5
-``lane_strobe[l]`` after line *l* is enabled   lane_clk edges   edge 10
+``lane_strobe[l]`` after line *l* is enabled   lane_clk edges   edge 6
 ``ptm_ready[l]`` after line *l* is enabled     ptm_clk edges    may rise before the enabling write's
                                                                 ``apb_ready``
 =============================================  ===============  ==========================================

@@ -258,11 +258,11 @@ Line  N    R   Q  I    D    L     Case
 
 All lines use N = 32, Q = 1 and no interleaver delay, so a line starts a DTU
 every 32 lane bytes. R is 2*l* mod 18 for line *l*, so every partition encodes
-four different R. Each line has one of four roles. In partition 0, local
-line 0 is the race line, local line 1 is the probe line, local line 2 is the
-late line and local line 3 is the valid line. Every further partition moves
-the roles down by one local line (in partition *p*, local line *l* has the role of local line
-(*l* + *p*) mod 4 of partition 0), so every local line takes every role.
+four different R. Each line of partitions 0 and 1 has one of four roles. In
+partition 0, local line 0 is the race line, local line 1 is the probe line,
+local line 2 is the late line and local line 3 is the valid line. Partition 1
+moves the roles down by one local line. The lines of partitions 2 and 3 test
+the expiry of a SID, as described after the roles.
 
 - Race lines send no acknowledgment, so the framer reuses the oldest sent
   slot when it starts the fourth new DTU after it. Every fifth new DTU *m*,
@@ -293,6 +293,14 @@ the roles down by one local line (in partition *p*, local line *l* has the role 
   slot is queued); an ACK; a NACK of the DTU acknowledged before (dropped); no
   report; one RRC word that NACKs the last two DTUs, which are replayed oldest
   first; an ACK that repeats the earlier acknowledgments.
+
+- Each expiry line leaves one DTU unacknowledged while its SID goes round
+  all 256 values, and acknowledges the DTUs before it only once that DTU has
+  been received, so that it is framed while they still hold their slots.
+  When the SID is reused, the old copy must have been released, so a NACK of
+  that SID replays only the new DTU, once. The other lines of the partition
+  pause their lanes around the wrap, since their own DTU openings would
+  otherwise release the expired slot and hide a missed release.
 
 Every line must deliver at least 20 new DTUs, and each valid and probe line
 at least three replays of held DTUs. Every lane requests a byte in every

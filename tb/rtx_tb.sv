@@ -26,6 +26,14 @@ module rtx_tb;
   // sending the third new DTU after it, allowing for 16 staged bytes.
   localparam int SLOT_MARGIN = 24;
 
+  // An ingress word leaves the FIFO of 8 words only after the DTU that takes
+  // its bytes has been opened, so the word accepted 9 words after the first
+  // payload word of a DTU bounds the DTU's opening, allowing 32 clk_port
+  // cycles from the west port to the FIFO.
+  localparam int OPEN_WORDS  = 9;
+  localparam int OPEN_MARGIN = 32;
+  localparam int WORD_RING   = 2048;
+
   localparam int KIND_NEW    = 1;
   localparam int KIND_REPLAY = 2;
   localparam int KIND_BAD    = 3;
@@ -50,6 +58,11 @@ module rtx_tb;
   localparam int ROLE_LATE  = 1;
   localparam int ROLE_VALID = 2;
   localparam int ROLE_PROBE = 3;
+
+  localparam int HOLD_WAIT   = 0;
+  localparam int HOLD_KEPT   = 1;
+  localparam int HOLD_NACKED = 2;
+  localparam int HOLD_DONE   = 3;
 
   localparam int CLOCK_IDLE     = 0;
   localparam int CLOCK_RUN      = 1;
@@ -421,6 +434,23 @@ module rtx_tb;
   bit          probe_again [LINES];
   int          race_step;
   longint      warm_bytes;
+  bit          nack_current;
+
+  // SID expiry: one DTU per line left unacknowledged for a whole SID cycle
+  bit          expiry_line [LINES];
+  int          hold_sid [LINES];
+  int          hold_step [LINES];
+  longint      hold_replays [LINES];
+  bit          lane_pause [LINES];
+
+  // ingress words as accepted at the west port
+  longint      word_first [LINES][WORD_RING];
+  longint      word_end [LINES][WORD_RING];
+  longint      word_port [LINES][WORD_RING];
+  longint      word_head [LINES];
+  longint      word_seek [LINES];
+  longint      stamps_bounded;
+  longint      stamp_margin;
 
   // RRC word queue
   int          rrc_q_line [RRC_RING];
@@ -589,6 +619,9 @@ module rtx_tb;
       newest_start[line]      = position;
       next_new_sid[line]      = (sid + 1) & 255;
       starts_new[line]++;
+      // A long DTU is still being sent when its first byte arrives, so a NACK
+      // of it finds the slot SENDING and must be dropped.
+      if (nack_current && span[line] > 4 * REPLAY_REACH) report(line, sid, 8'h00, 8'h01, INTENT_DROP, 0);
     end else if (kind == KIND_REPLAY) begin
       for (int s = 0; s < 256; s++) begin
         if (s != sid && nack_state[line][s] == NACK_MUST && nack_reach[line][s] <= position &&
@@ -605,7 +638,21 @@ module rtx_tb;
     ring_sid[line][ring_tail[line]]  = sid;
     ring_tail[line] = (ring_tail[line] + 1) % BOUNDARY_RING;
 
-    if (policy == POLICY_ROLES && kind == KIND_NEW) role_boundary(line, sid, position);
+    if (policy == POLICY_ROLES && kind == KIND_NEW && !expiry_line[line]) role_boundary(line, sid, position);
+    if (expiry_line[line] && kind == KIND_NEW && hold_step[line] == HOLD_KEPT) expiry_boundary(line, sid);
+  endfunction
+
+  // The other lines of the partition pause from three DTUs before the kept
+  // SID comes round until it has been framed again. Their DTU openings would
+  // otherwise also release the expired slot, hiding a release missed by the
+  // line's own opening.
+  function automatic void expiry_boundary(int line, int sid);
+    int first;
+    first = line - line % 4;
+    if (sid != ((hold_sid[line] - 3) & 255) && sid != hold_sid[line]) return;
+    for (int l = first; l < first + 4; l++) begin
+      if (l != line) lane_pause[l] = sid != hold_sid[line];
+    end
   endfunction
 
   function automatic void role_boundary(int line, int sid, longint position);
@@ -713,6 +760,7 @@ module rtx_tb;
           end
         end
       end
+      if (length > 0) open_check(line, sid, ts);
       payload_next[line] += length;
       dtus_new[line]++;
       stream_dtus[line]++;
@@ -737,8 +785,51 @@ module rtx_tb;
     if (kind != KIND_BAD) report_dtu(line, sid, kind);
   endfunction
 
+  // The first payload word leaves the ingress FIFO only after the DTU is
+  // opened, and the TS is sampled at the opening.
+  function automatic void open_check(int line, int sid, int ts);
+    longint first;
+    longint index;
+    first = payload_next[line];
+    if (word_head[line] - word_seek[line] > WORD_RING) word_seek[line] = word_head[line] - WORD_RING;
+    while (word_seek[line] < word_head[line] && word_end[line][word_seek[line] % WORD_RING] <= first) word_seek[line]++;
+    if (word_seek[line] >= word_head[line] || word_first[line][word_seek[line] % WORD_RING] > first) return;
+    index = word_seek[line] + OPEN_WORDS;
+    if (index >= word_head[line]) return;
+    if (longint'(ts) * 16 > word_port[line][index % WORD_RING] + OPEN_MARGIN)
+      fail($sformatf("line %0d: DTU %0d timestamp %0d (clk_port cycle %0d) is later than its opening, by clk_port cycle %0d",
+                     line, sid, ts, longint'(ts) * 16, word_port[line][index % WORD_RING] + OPEN_MARGIN));
+    if (word_port[line][index % WORD_RING] + OPEN_MARGIN - longint'(ts) * 16 < stamp_margin)
+      stamp_margin = word_port[line][index % WORD_RING] + OPEN_MARGIN - longint'(ts) * 16;
+    stamps_bounded++;
+  endfunction
+
   function automatic void report_dtu(int line, int sid, int kind);
     longint count;
+    if (expiry_line[line]) begin
+      // The kept DTU is never acknowledged. The DTUs before it are
+      // acknowledged only once it has been received, so that it is framed
+      // while they still hold their slots. When its SID comes round again, the
+      // old copy must no longer answer, so a NACK replays the new DTU once.
+      if (kind == KIND_NEW && sid < hold_sid[line] && hold_step[line] == HOLD_WAIT) return;
+      if (kind == KIND_NEW && sid == hold_sid[line] && hold_step[line] == HOLD_WAIT) begin
+        if (sid > 0) report(line, sid, 8'((1 << (sid + 1)) - 2), 8'h00, INTENT_AUTO, 0);
+        hold_step[line] = HOLD_KEPT;
+        return;
+      end
+      if (kind == KIND_NEW && sid == hold_sid[line] && hold_step[line] == HOLD_KEPT) begin
+        report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
+        hold_step[line] = HOLD_NACKED;
+        return;
+      end
+      if (kind == KIND_REPLAY && sid == hold_sid[line]) begin
+        hold_replays[line]++;
+        hold_step[line] = HOLD_DONE;
+      end
+      report(line, sid, 8'h01, 8'h00, INTENT_AUTO, 0);
+      acked[line][sid] = 1;
+      return;
+    end
     if (policy == POLICY_NORMAL) begin
       // Two new DTUs of a line in a row are never both NACKed, so that two
       // replays cannot take the time of a line's third new DTU in a short run.
@@ -893,6 +984,7 @@ module rtx_tb;
   int unsigned apb_done_port;
 
   function automatic bit lane_request(int line);
+    if (lane_pause[line]) return 1'b0;
     case (lane_mode)
       LANE_ALL:     return 1'b1;
       LANE_PATTERN: return (lane_tick % lane_period[line]) < lane_on[line];
@@ -986,6 +1078,10 @@ module rtx_tb;
     ptm_data  = data;
     ptm_eop   = src_packet_left[line] <= 8;
     ptm_empty = ptm_eop ? 3'(8 - count) : 3'd0;
+    word_first[line][word_head[line] % WORD_RING] = src_offset[line];
+    word_end[line][word_head[line] % WORD_RING]   = src_offset[line] + count;
+    word_port[line][word_head[line] % WORD_RING]  = (il_cycle + 2 - reset_release_cycle) / 2;
+    word_head[line]++;
     src_offset[line]      += count;
     src_packet_left[line] -= count;
   endfunction
@@ -1367,6 +1463,8 @@ module rtx_tb;
     $display("SUMMARY new DTUs %0d, replays checked %0d, NACKs %0d (%0d certain to be held), lane bytes %0d",
              new_total, replay_total, nack_total, must_total, lane_bytes);
     $display("SUMMARY lane bytes per line %0d to %0d", low, high);
+    $display("SUMMARY %0d DTU timestamps bounded by the ingress words, smallest margin %0d clk_port cycles",
+             stamps_bounded, stamps_bounded > 0 ? stamp_margin : 0);
     for (int l = 0; l < LINES; l++) begin
       if (lines[l] && l == trace_line)
         $display("TRACE line %0d: %0d payload bytes offered, %0d delivered, %0d DTUs (%0d full), %0d replays",
@@ -1515,7 +1613,8 @@ module rtx_tb;
   // sustained workload: 16 lines in phase on the reset profile
   task automatic run_workload();
     longint figure;
-    lane_mode = LANE_ALL;
+    lane_mode    = LANE_ALL;
+    nack_current = 1;
     power_on(1);
     start_traffic(16'hFFFF);
     wait_il(3000);
@@ -1528,6 +1627,7 @@ module rtx_tb;
       if (dtus_full[l] < 2) fail($sformatf("line %0d: only %0d full DTUs", l, dtus_full[l]));
     end
     summary(16'hFFFF);
+    if (stamps_bounded == 0) fail("no DTU timestamp was bounded by the ingress words");
     $display("FIGURE bytes_per_kcycle %0d", figure);
   endtask
 
@@ -1612,19 +1712,44 @@ module rtx_tb;
     $display("FIGURE mixed_bytes_per_kcycle %0d", figure);
   endtask
 
-  // NACK timing: the race with the framer's slot reuse, late and invalid NACKs
+  // NACK timing: the race with the framer's slot reuse, late and invalid NACKs, SID expiry
   task automatic run_nack();
-    profile_t p [LINES];
-    longint   figure;
+    profile_t    p [LINES];
+    longint      figure;
+    longint      deadline;
+    bit          done;
+    logic [15:0] role_lines;
     for (int l = 0; l < LINES; l++) p[l] = make_profile(32, (2 * l) % 18, 1, 4, 1, 64);
     policy = POLICY_ROLES;
     set_roles();
+
+    // Partitions 0 and 1 take the NACK roles. In partitions 2 and 3 every DTU
+    // is acknowledged but one per line, which stays SENT until its SID is
+    // assigned again and must then be released, so a NACK of the SID replays
+    // only the new DTU. Partition 2 keeps it in slot l of local line l and
+    // partition 3 in slot l - 1 (mod 4), which the late acknowledgments of
+    // the DTUs before it arrange.
+    role_lines = 16'h00FF;
+    for (int l = 0; l < LINES; l++) begin
+      expiry_line[l] = !role_lines[l];
+      hold_sid[l]    = (l % 4 + (l / 4 == 3 ? 3 : 0)) % 4;
+    end
     lane_mode = LANE_OFF;
     power_on(0);
-    setup_lines(p, 16'hFFFF);
+    setup_lines(p, 16'h0000);
     warm_bytes = 4 * 32;
     lane_mode = LANE_ALL;
-    start_traffic(16'hFFFF);
+    start_traffic(~role_lines);
+
+    // Local lines start 160 lane_clk cycles apart, so that the pauses of
+    // one partition do not overlap.
+    for (int g = 0; g < 4; g++) begin
+      write_enable(enable_view | (~role_lines & (16'h1111 << g)));
+      if (g < 3) wait_lane(160);
+    end
+    deadline = il_cycle + 45000;
+    write_enable(16'hFFFF);
+    start_traffic(role_lines);
     wait_il(1000);
     figure_open();
     wait_il(15000);
@@ -1633,18 +1758,30 @@ module rtx_tb;
     // Rule C always leaves the framer a slot once three DTUs have been framed,
     // so a line fed at full rate never starves its lane, replays included.
     for (int l = 0; l < LINES; l++) begin
-      if (under_after_warm[l] != 0)
+      if (role_lines[l] && under_after_warm[l] != 0)
         fail($sformatf("line %0d: %0d lane underflows with the source and lane at full rate", l, under_after_warm[l]));
     end
-    drain(16'hFFFF, 6000);
+    drain(role_lines, 6000);
+    forever begin
+      done = 1;
+      for (int l = 0; l < LINES; l++) if (expiry_line[l] && hold_step[l] != HOLD_DONE) done = 0;
+      if (done || il_cycle > deadline) break;
+      wait_il(500);
+    end
+    // room for a second replay to show
+    wait_lane(96);
+    for (int l = 0; l < LINES; l++) lane_pause[l] = 0;
     check_counters(16'hFFFF);
     summary(16'hFFFF);
     $display("NACK race: %0d sent, %0d replayed, %0d dropped", race_sent, race_replayed, race_dropped);
     $display("FIGURE bypass_bytes_per_kcycle %0d", figure);
     for (int l = 0; l < LINES; l++) begin
       if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
-      if ((role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
+      if (role_lines[l] && (role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
         fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
+      if (expiry_line[l] && (hold_step[l] != HOLD_DONE || hold_replays[l] != 1))
+        fail($sformatf("line %0d: DTU %0d kept for a whole SID cycle, then NACKed, gave %0d replays (step %0d)",
+                       l, hold_sid[l], hold_replays[l], hold_step[l]));
     end
     if (race_replayed == 0 || race_dropped == 0)
       fail("the NACK sweep did not reach both sides of the framer's slot reuse");
@@ -1708,7 +1845,7 @@ module rtx_tb;
     end
     start_traffic(16'h7FFF);
     wait_il(400);
-    report_earliest("reset", release_sym, release_port, 16'h7FFF);
+    report_earliest("reset", release_sym, release_port, 16'h7FFF, 11, 5);
 
     // earliest strobe after a line enable, on a short profile
     short_profile = make_profile(64, 8, 2, 8, 3, 64);
@@ -1743,7 +1880,7 @@ module rtx_tb;
     apb_check(line_register(3, FRAME_CFG), frame_word(reset_profile()), "FRAME_CFG after rst_n");
     apb_check(line_register(15, IL_CFG), interleaver_word(reset_profile()), "IL_CFG of line 15 after rst_n");
     wait_il(400);
-    report_earliest("reset", release_sym, release_port, 16'hFFFF);
+    report_earliest("reset", release_sym, release_port, 16'hFFFF, 11, 5);
     strobe_watch = 0;
     wait_il(10500);
     for (int l = 0; l < LINES; l++) if (stream_dtus[l] < 1) fail($sformatf("line %0d: no DTU after rst_n", l));
@@ -1781,8 +1918,10 @@ module rtx_tb;
   endfunction
 
   // edges of the forwarded clocks, the first one after the event being edge 1
+  // strobe_bound and ready_bound are the earliest edges that the interface
+  // document allows, or 0 for none
   function automatic void report_earliest(string event_name, int unsigned sym_mark, int unsigned port_mark,
-                                          logic [15:0] lines);
+                                          logic [15:0] lines, int strobe_bound = 0, int ready_bound = 0);
     longint strobe_low;
     longint strobe_high;
     longint ready_low;
@@ -1806,6 +1945,10 @@ module rtx_tb;
     end
     $display("EARLIEST strobe_after_%s lane_clk edge %0d to %0d", event_name, strobe_low, strobe_high);
     $display("EARLIEST ready_after_%s ptm_clk edge %0d to %0d", event_name, ready_low, ready_high);
+    if (strobe_bound > 0 && strobe_low < strobe_bound)
+      fail($sformatf("lane strobe after %s at lane_clk edge %0d, before edge %0d", event_name, strobe_low, strobe_bound));
+    if (ready_bound > 0 && ready_low < ready_bound)
+      fail($sformatf("ptm_ready after %s at ptm_clk edge %0d, before edge %0d", event_name, ready_low, ready_bound));
   endfunction
 
   // presetn alone, in mid-traffic and in mid-access
@@ -2029,6 +2172,9 @@ module rtx_tb;
     race_dropped   = 0;
     race_sent      = 0;
     warm_bytes     = 0;
+    nack_current   = 0;
+    stamps_bounded = 0;
+    stamp_margin   = NEVER;
     rrc_head       = 0;
     rrc_tail       = 0;
     source_enable  = 0;
@@ -2048,6 +2194,13 @@ module rtx_tb;
       src_on[l]          = 0;
       src_packet_left[l] = 0;
       src_sops[l]        = 0;
+      word_head[l]       = 0;
+      word_seek[l]       = 0;
+      expiry_line[l]     = 0;
+      hold_sid[l]        = 0;
+      hold_step[l]       = HOLD_WAIT;
+      hold_replays[l]    = 0;
+      lane_pause[l]      = 0;
       rx_on[l]           = 0;
       rx_grace_until[l]  = 0;
       uncertain_until[l] = NEVER;
@@ -2082,7 +2235,7 @@ module rtx_tb;
       "workload":  watchdog_ns = 400_000;
       "staggered": watchdog_ns = 300_000;
       "profiles":  watchdog_ns = 400_000;
-      "nack":      watchdog_ns = 250_000;
+      "nack":      watchdog_ns = 500_000;
       "rates":     watchdog_ns = 300_000;
       "reset":     watchdog_ns = 400_000;
       "presetn":   watchdog_ns = 200_000;
