@@ -57,6 +57,8 @@ proc stream_layout { dir gds_files lefs } {
     --template $platform/sg13g2.lyt --output $dir/klayout.lyt \
     --lef-files {*}$lefs --reference-dir $dir \
     --map-files $platform/sg13g2.map >@ stdout 2>@ stderr
+  # The SRAMs' LEF names bit-cell views that have no layout of their own.
+  set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
   exec klayout -zz -rd design_name=$::design -rd in_def=$dir/$::design.def \
     -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$dir/$::design.tmp.gds \
     -rd tech_file=$dir/klayout.lyt -rd layer_map=$platform/sg13g2.map \
