@@ -80,7 +80,7 @@ $(eval $(call openroad_stage,rtx_partition,floorplan,synth,$(P)/synth/rtx_partit
 $(eval $(call openroad_stage,rtx_partition,pdn,floorplan,$(P)/floorplan/rtx_partition.odb,))
 $(eval $(call openroad_stage,rtx_partition,place,pdn,$(P)/pdn/rtx_partition.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,cts,place,$(P)/place/rtx_partition.odb,$(CONSTRAINTS)))
-$(eval $(call openroad_stage,rtx_partition,route,cts,$(P)/cts/rtx_partition.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_partition,route,cts,$(P)/cts/rtx_partition.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
 $(eval $(call openroad_stage,rtx_partition,final,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_partition-synth:     $(P)/synth/rtx_partition.v
@@ -168,7 +168,7 @@ $(T)/hold/inputs.sha: $(T)/cts/inputs.sha FORCE
 $(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/cts/rtx_top.odb
 	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),CORNER=fast)
 
-$(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS)))
+$(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
 $(eval $(call openroad_stage,rtx_top,final,route,$(T)/route/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v

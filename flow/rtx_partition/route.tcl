@@ -14,6 +14,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set test_ports [get_ports {scan_en test_mode}]
 set dir [stage_dir route]
+source [file join $flow_root lib pre_route.tcl]
+repair_before_routing
 
 # ----------------------------------------------------------------------------
 # Global routing
@@ -31,7 +33,9 @@ global_route -congestion_iterations 100 -congestion_report_file $dir/congestion.
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
 unset_case_analysis $test_ports
-repair_design
+# Extraction after routing gave the SRAMs' data outputs 90 fF against
+# their 64 fF limit, so slew and load are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 10

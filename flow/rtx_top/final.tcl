@@ -20,7 +20,7 @@ foreach macro $macros {
 lappend lefs {*}$extra_lefs
 lappend gds_files [file join $build_root rtx_partition final rtx_partition.gds]
 set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
-repair_routed_antennas 3
+repair_routed_antennas 1
 finish_level $gds_files $lefs
 
 report_extracted final

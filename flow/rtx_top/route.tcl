@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set dir   [stage_dir route]
+source [file join $flow_root lib pre_route.tcl]
+repair_before_routing
 
 # ----------------------------------------------------------------------------
 # Antenna cells at the partitions' edges
@@ -72,7 +74,9 @@ global_route -congestion_iterations 100 -congestion_report_file $dir/congestion.
 estimate_parasitics -global_routing
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design
+# Extraction after routing gave the SRAMs' data outputs 90 fF against
+# their 64 fF limit, so slew and load are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement
@@ -88,7 +92,9 @@ save_stage global_route
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+# Each round checks every net, which takes most of an hour at this size,
+# so the top has one round here and one after detailed routing.
+repair_antennas $antenna_cell -iterations 1 -ratio_margin 30
 detailed_placement
 check_placement
 global_connect
