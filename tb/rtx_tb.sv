@@ -1285,8 +1285,18 @@ module rtx_tb;
     int requests;
     requests   = lane_mode;
     lane_mode  = LANE_OFF;
+    // Every register may start at any value, the synchronizers' outputs too,
+    // so a reset that is already low would clear nothing before the first
+    // clk_il edge. With test_mode high the pins reach every reset directly,
+    // and their fall clears all registers asynchronously before any check
+    // sees them. Both resets stay low until the power-on reset releases them.
     rst_n      = 1'b1;
     presetn    = 1'b1;
+    test_mode  = 1'b1;
+    #(0.5);
+    rst_n      = 1'b0;
+    presetn    = 1'b0;
+    #(0.5);
     scan_en    = 1'b0;
     test_mode  = 1'b0;
     scan_in    = '0;
