@@ -30,10 +30,9 @@ SDC        constraints for func and for shift
 2 Outline and pins
 ==================
 
-The outline is 2:1. The core is 7624 x 3814 um as placed from the first
-synthesis, up from 7.14 x 3.57 mm at the first sizing. The top's cell count
-is still above its sign-off limit (specification, section 9.1). The final
-outline is the one in the LEF view. Pins are placed by side as listed below.
+The outline is 2:1. The core is 7535 x 3769 um as placed in run 011, up
+from 7.14 x 3.57 mm at the first sizing. The final outline is the one in the
+LEF view. Pins are placed by side as listed below.
 
 =====  ================================================================
 Side   Pins

@@ -678,6 +678,9 @@ rtx_top own logic, first synthesis              50,831 logic cells, 11,268 flops
                                                 ``LOOKAHEAD`` 8 (run 005)
 ``LOOKAHEAD`` chosen                            6
 rtx_top own logic at ``LOOKAHEAD`` 6            45,035 logic cells, 11,635 flops (run 007)
+``STAGING_DEPTH`` chosen                        8
+rtx_partition at ``STAGING_DEPTH`` 8            22,228 logic cells, 4,613 flops (run 010)
+rtx_top own logic at ``STAGING_DEPTH`` 8        37,605 logic cells, 9,075 flops (run 011)
 rtx_partition core, as placed                   1789.0 x 1644.3 um, 49.9% placed
                                                 utilization (run 002)
 rtx_top core, as placed                         7601 x 3799 um, 49.5% placed utilization
@@ -688,14 +691,14 @@ Each core was computed from the synthesized area as (macros + 1.2 x cells)
 / target utilization, at the aspect ratio of the first sizing.
 
 The partition is above the plan's 16,000 cells, but within its sign-off size
-limit of 48,000. The top's own logic is above the plan's 14,000 cells and
-above its sign-off size limit of 42,000 (1.5 x the 28,000 locked for the
-top). This is open. The top stays far above 14,000 at every legal
-``LOOKAHEAD``, so ``LOOKAHEAD`` was set to 6, the smallest legal value, which
-still meets the rate in the cycle model (section 6.5) and in the bench
-(3542 bytes per 1000 clk_il cycles in ``+test=workload``). With the
+limit of 48,000. The top's own logic is above the plan's 14,000 cells at
+every legal ``LOOKAHEAD``, so ``LOOKAHEAD`` was set to 6, the smallest legal
+value, which still meets the rate in the cycle model (section 6.5). With the
 interleaver trimmed at the same time, the top's own logic fell to 45,035
-cells (run 007), still above the bar.
+cells (run 007), still above its sign-off size limit of 42,000 (1.5 x the
+28,000 locked for the top). ``STAGING_DEPTH`` 8 (section 5.7) then took it to
+37,605 cells, within the limit, with 3578 bytes per 1000 clk_il cycles in
+``+test=workload`` and 3445 in ``+test=staggered``.
 
 9.2 Placement
 -------------

@@ -390,4 +390,40 @@ The following are not checked by this testbench:
   drain would take longer than the run (the order is checked, and
   completeness is checked in ``profiles``, ``nack`` and ``rates``);
 - counter wrap at 65,536;
-- scan chains, which the RTL does not stitch.
+- scan chains, which the RTL does not stitch (section 4 covers them).
+
+4 Own simulations and layout checks
+===================================
+
+The sign-off command judges the bench runs, coverage, mutants, the gate
+simulations and the layout. The project's own checks below cover what it
+does not measure. Each has a ``*-case`` target that feeds it a bad input
+from ``tests/cases/`` and passes only when the check fails for the reason
+that the case names.
+
+=====================  ======================================================  ==============
+Target                 Check                                                   Runs in
+=====================  ======================================================  ==============
+``sim-fourstate``      Icarus, four-state, ``rtx_top`` as elaborated by         ``make ci``
+                       the slang reader: no control output unknown from 10
+                       clk_il cycles into reset through 600 cycles of
+                       traffic after it
+``sim-phase``          Icarus, ``rtx_clock_reset``: clk_port and clk_sym        ``make ci``
+                       start in phase on the 3rd clk_il edge after 15 resets
+                       released at six phases, and on the 1st after 4 scan
+                       exits, with no runt pulse
+``scan-sim``           Verilator, cells from Liberty: a pattern shifted         ``make ci``
+                       through the 4 partition chains and the 17 top chains    (placed),
+                       comes out after exactly each chain's traced length       ``make signoff``
+                                                                                (final)
+``check-flat-timing``  sta, both levels' final netlists and SPEF, one corner    ``make signoff``
+                       a session: worst setup and hold per clock pair
+``check-clock-tree``   the same session: insertion delay to every sink (6.0     ``make signoff``
+                       ns) and skew within each clock and between clk_il and
+                       derived-clock registers that exchange data (0.6 ns)
+``check-utilization``  each level's final layout: cells and macros over core   ``make signoff``
+                       (52% partition, 50% top), fill left out, and the
+                       channels between partitions (40 um)
+``check-ir``           both levels' worst static drop per rail from the         ``make signoff``
+                       sign-off runs, added, against 3%
+=====================  ======================================================  ==============

@@ -6,3 +6,7 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 005,top-placed,rtx_top,place,-0.397,-1.191,-0.667,,,1158344,49.5,e7ae9e6+wt
 006,top-read-select,rtx_top,place,-0.886,-1.465,-0.600,,,1109007,49.5,911bad7+wt
 007,top-placed-met,rtx_top,place,0.375,0.000,-0.673,,,1114847,49.5,437f499+wt
+008,partition-clock-tree,rtx_partition,cts,1.118,0.000,0.060,,,540987,51.8,1ad076d
+009,top-clock-trial,rtx_top,cts,-0.905,-40.841,-1.583,,,1268269,50.0,1ad076d+wt
+010,partition-first-signoff,rtx_partition,final,3.760,0.000,-0.027,0,0,543799,51.9,97fa8c6
+011,top-routed,rtx_top,route,0.074,0.000,0.058,0,0,1071877,50.2,20d631e

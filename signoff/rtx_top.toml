@@ -14,6 +14,11 @@ synth = "build/rtx_top/synth/rtx_top.v"
 odb   = "build/rtx_top/final/rtx_top.odb"
 gds   = "build/rtx_top/final/rtx_top.gds"
 
+# The kit's extra rules run on one core each and take over an hour on a die
+# of this size; a release run of a design over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
 # ============================================================================
 # Modes
 # ============================================================================
