@@ -68,10 +68,23 @@ and at the top gates they drive. Global routing had no overflow (7.91% of
 the resources used). After repair on global-route parasitics the slow
 corner had +0.074 ns of setup slack and no negative slack on any clock.
 One round of antenna repair took 464 violations to 74 and put in 161
-diodes. Detailed routing started with 26,937 violations after its first
-iteration. ROUTERESULT
+diodes. Detailed routing took 48 minutes on 8 threads and went from 26,937
+violations to 0 in seven iterations (26937, 4105, 3372, 39, 3, 3, 0), with
+6,659,532 um of wire and 474,911 vias. Sixty-four nets still broke the
+antenna rule after routing, for the final stage's round of diodes.
+
+Layout
+------
+
+.. image:: 011_top_route.png
 
 Not checked
 -----------
 
-TOPNOTCHECKED
+The top's final stage and its whole sign-off run had not finished when this
+record was written, so no figure here is from extracted parasitics: setup
+and hold are the stage reports' estimates (global-route parasitics at the
+slow corner, placement parasitics at the fast corner for hold). The
+partitions are timed by their post-tree models, not by the routed ones.
+Insertion delay and skew are the means the clock stage printed, not the
+flat check's figures.
