@@ -71,20 +71,43 @@ One round of antenna repair took 464 violations to 74 and put in 161
 diodes. Detailed routing took 48 minutes on 8 threads and went from 26,937
 violations to 0 in seven iterations (26937, 4105, 3372, 39, 3, 3, 0), with
 6,659,532 um of wire and 474,911 vias. Sixty-four nets still broke the
-antenna rule after routing, for the final stage's round of diodes.
+antenna rule after routing; the final stage's one round of diodes and
+rerouting left one.
+
+The final stage then placed fill, wrote the database and streamed the
+layout (403 MB with the partitions' and banks' layouts merged), and timed
+the top at the slow corner on its extracted parasitics, with the partitions'
+post-tree models:
+
+=====================  ===========  ===========
+Clock                  Setup        Hold (slow)
+=====================  ===========  ===========
+clk_il                 +1.934 ns    -0.937 ns
+clk_port               +2.604 ns    -0.663 ns
+clk_sym                +1.138 ns    +0.133 ns
+pclk                   +7.380 ns    +0.280 ns
+=====================  ===========  ===========
+
+Setup has no negative slack. The hold misses at the slow corner start at
+the divider's run flag and counter, which sit on the trunk's end about
+2.4 ns ahead of the registers they feed (``u_run_sync.stage2`` into the
+staging, -0.937 ns, ten endpoints in the report). The hold stage repairs at
+the fast corner alone, where the same paths were met; it needs a second
+session at the slow corner.
 
 Layout
 ------
 
 .. image:: 011_top_route.png
 
+.. image:: 011_top_final.png
+
 Not checked
 -----------
 
-The top's final stage and its whole sign-off run had not finished when this
-record was written, so no figure here is from extracted parasitics: setup
-and hold are the stage reports' estimates (global-route parasitics at the
-slow corner, placement parasitics at the fast corner for hold). The
+The top's whole sign-off run had not finished when this record was
+written. The figures above are the flow's own reports, one corner each;
+the fast corner was not timed on extracted parasitics. The
 partitions are timed by their post-tree models, not by the routed ones.
 Insertion delay and skew are the means the clock stage printed, not the
 flat check's figures.

@@ -10,6 +10,12 @@ synth = "build/rtx_partition/synth/rtx_partition.v"
 odb   = "build/rtx_partition/final/rtx_partition.odb"
 gds   = "build/rtx_partition/final/rtx_partition.gds"
 
+# The kit's extra rules ran on one core each for over 95 minutes on this
+# partition (run 010); a release run of a design over 10,000 cells leaves
+# them out.
+[decks]
+extra_rules = false
+
 # ============================================================================
 # Modes
 # ============================================================================

@@ -12,68 +12,104 @@ the APB registers on the south side. The partitions run on clk_port
 (clk_il / 2). The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-<img src="runs/007_top_place.png" width="640" alt="rtx_top placed: four partitions along the north edge, eight banks in two rows facing their channel">
+<img src="runs/011_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
 
-*The placed top of run 007: the four partitions along the north edge, the
-eight banks in two rows whose pins face the channel between them.*
+*The top of run 011, routed and filled: the four partitions along the north
+edge, the eight banks in two rows facing their channel, the top's logic
+between them and the pins on the west, east and south edges. The routed
+partition is in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off.** The block is placed at both levels at 115 MHz with every
-clock meeting at the slow corner (ideal clocks). Clock trees, routing, GDS and
-the whole sign-off run have not been done yet, so the targets that need them
-are open. Open items with their figures are listed in `signoff/pending`.
+**Not signed off.** The RTL is frozen (see below). The
+partition has been taken to GDS and through a sign-off run of every check
+(run 010); its misses are known and their fixes are in the flow, and the
+rebuilt partition was being signed off when this revision was written. The
+top is placed with its 17 scan chains, has its clock trunk and trees, hold
+repair, and is routed to GDS with no router violation and positive setup
+slack at the slow corner on extracted parasitics (run 011); its whole
+sign-off run had not been made when this revision was written. Open items
+are below and in `signoff/pending`.
 
-The figures below come from commit `bfc1728` and the runs named in each row
-(`runs/runs.csv`, one record per run in `runs/`). The bench figures are those
-of the sign-off command's bench check on that RTL.
+The figures below come from the runs named in each row (`runs/runs.csv`,
+one record per run in `runs/`): run 010 is the partition at commit
+`97fa8c6` with its whole sign-off run, run 011 the top at commit
+`20d631e`. The bench figures are the sign-off command's bench check at
+commit `fbc6265`.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Sustained lane rate, all lines in phase, 20% NACKed | 3130 bytes per 1000 clk_il cycles | 3542 | bench `+test=workload` | met |
-| Rate with staggered line starts, I=35 D=12 | 3130 | 3400 | bench `+test=staggered` | met |
-| Rate, 16 mixed profiles / every byte bypassing | 3130 | 3792 / 4000 | bench `+test=profiles` / `+test=nack` | met |
+| Sustained lane rate, all lines in phase, 20% NACKed | 3130 bytes per 1000 clk_il cycles | 3578 | bench `+test=workload` | met |
+| Rate with staggered line starts, I=35 D=12 | 3130 | 3445 | bench `+test=staggered` | met |
+| Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
-| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3 clk_il edges after rst_n release, 1 after scan exit, no pulse in reset | bench `+test=reset` | met |
-| clk_il placed setup, slow corner, 5% OCV | WNS within 5% (-0.43 ns) | +0.375 ns | run 007 | met at placement |
-| clk_port placed setup (top / partition) | -0.87 ns | +1.605 / +3.405 ns | runs 007 / 002 | met at placement |
-| clk_sym placed setup | -1.74 ns | +3.088 ns | run 007 | met at placement |
-| Outline | 2:1, partitions in a row along the north | 7601 x 3799 um core | run 007 | met |
-| Utilization, partition / top | 52% / 50% | 49.9% / 49.5% placed | runs 002 / 007 | placed only, final not measured |
-| Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 007 | met |
-| Routing layers, partition / top | up to TopMetal1 / TopMetal2 | set in the flow, held by `make check-floorplan` | flow settings | not routed yet |
-| Insertion delay to any sink | 6.0 ns | not measured | | open (no clock tree) |
-| Skew within each clock and clk_il to derived clocks | 0.6 ns | not measured | | open (no clock tree) |
-| Hold at slow and fast corners | 0 ns | -0.673 ns (bank macro input hold, ideal clocks) | run 007 | open (hold repair after the tree) |
-| Static IR drop per rail | 3% (1.5% per level) | not measured | | open |
-| Cells, partition | plan 16,000; sign-off bar 48,000 | 22,238 logic cells | synthesis, run 002 | within the bar |
-| Cells, top's own logic | plan 14,000; sign-off bar 42,000 | 45,035 logic cells at LOOKAHEAD 6 | synthesis, run 007 | open |
-| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 29 of 30 and 13 of 20; top 26 of 30 and 18 of 20 | `signoff run --only mutants`, commit `cedf99e` | partition open, top met |
-| DRC, LVS, antennas, power, full sign-off | SIGNOFF PASS | not run | | open |
+| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.760 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 010; run 011's final report | partition met; top not signed off |
+| Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, 3 of 42 items); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off run 010; run 011's final report | open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16 | sign-off run 010 | open; fixed in the route stage, rerun pending |
+| Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
+| Utilization, partition / top | 52% / 50% | 51.9% (global route, run 010) / 50.2% (after hold, run 011) | stage reports | partition met as estimated, top over; own check on final layouts not run |
+| Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition also passed sign-off's routing check | runs 010 / 011 | partition met, top not signed off |
+| DRC (kit deck) and LVS | clean | partition: no marker from the main rules (front end, back end, wells) or four of the six extra rule sets, two extra sets unfinished after 106 minutes; LVS passed | sign-off run 010 | partition met as far as run; top not run |
+| Antennas | none | partition passed; top one net left after its final stage's round | sign-off run 010; run 011 | partition met, top open |
+| Static IR drop per rail | 3% (1.5% per level) | partition passed sign-off's ir check | sign-off run 010 | partition met; the two levels added not measured |
+| Insertion delay to any sink | 6.0 ns | about 5.3 ns at the top's clk_port registers, partition pins 3.3 ns plus the partition's 1.83 ns (placement parasitics) | run 011 | open (the flat check needs the top's sign-off run) |
+| Skew within each clock and clk_il to derived clocks | 0.6 ns | gated and free registers' means aligned per tree; spread not measured flat | run 011 | open |
+| Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,605 logic cells | synthesis, runs 010 / 011 | met |
+| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `fbc6265` | met |
+| Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
+| Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain shifts its exact length | `make scan-sim` on the placed netlists | met at placement; final netlists not run |
+| No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
+| Gate simulation | every run passes | partition 16 of 16 after the bench's power-on reset was fixed; top not run | `signoff run --only gatesim` on run 010 | partition met |
+| Whole sign-off | SIGNOFF PASS | partition: electrical, slack and gatesim (before the bench fix) failed, every other check that ended passed, stopped in the DRC extra rules; top not run | runs 010 / 011 | open |
 
 ## What is closed and what is open
 
 Closed: the specification with its derived sizes and budgets, the review
-table (`doc/design_review.rst`) with every finding covered by a test or run,
-the Murphi models of the retransmission protocol and the scheduler pipeline
-(`make model`), the whole RTL at full size, the self-checking top-level bench,
-constraints for both levels in both modes, and placement of both levels with
-every clock met at the slow corner.
+table (`doc/design_review.rst`), the Murphi models of the retransmission
+protocol and the scheduler (`make model`), the RTL at full size and frozen,
+the self-checking bench with coverage and both mutant bars met at both
+levels, constraints for both levels in both modes, placement of both levels
+with every clock met, the top's own logic within its size bar since
+`STAGING_DEPTH` went to 8, the 17 top chains stitched through the
+partitions' chains, the top's clock trunk and trees, the partition routed to
+GDS with LVS, antennas, routing, IR, power and every setup item passing at
+sign-off, and the top routed without overflow or router violation.
 
 Open, in the order they will be worked:
-- Clock trees, hold repair, routing, GDS and a whole sign-off run at both
-  levels, with the project's own flat timing, skew, utilization and IR-drop
-  scripts, the scan shift simulation and the four-state reset simulation.
-- The top's own logic is 45,035 cells against the sign-off size bar of 42,000
-  (1.5 times the specification's 28,000) and the plan's 14,000. LOOKAHEAD was
-  lowered to 6 and the interleaver trimmed; the staging and ingress FIFO
-  depths are the next candidates.
-- The partition's mutant survivors need better bench cases (its slot-age and
-  SID-expiry logic above all).
-- Coverage is not measured yet.
-- The top's placement has no regions yet: the APB slave sits at the south
-  edge about 2.6 mm east of the southwest corner instead of in it, and the
-  top's own scan chains are not stitched (the partitions' four chains are).
+- The partition rebuilt with the route stage's tie, clock-fanout and load
+  repairs, then its whole sign-off run again; the three hold and removal
+  misses of 11 to 27 ps at the fast corner by an ECO on its routed database
+  if they remain. The rebuild was running when this revision was written.
+- The top's final stage (one more antenna round, fill, layout stream) and
+  its whole sign-off run, then the project's flat timing, clock-tree,
+  utilization and IR scripts and the scan shift simulation on the final
+  netlists (`make signoff`).
+- The top's hold at the slow corner (-0.937 ns from the divider's run flag
+  and counter on the trunk's end): the hold stage needs a second session at
+  the slow corner. Its utilization after hold repair, 50.2% against its 50%
+  target, comes from 2653 hold buffers at the fast corner.
+- Insertion delay and skew are measured only on placement parasitics at the
+  top so far; the flat check will give the figures against 6.0 and 0.6 ns.
+- Mutant survivors that no port shows (listed in the sign-off report): the
+  partition's slot age bit, `il_count` without reset and the framer's early
+  opening; the top's four data and three control survivors.
+- The kit's extra DRC rules run at the partition but are left out at the
+  top, as at a release of a design over 10,000 cells.
+
+## RTL freeze
+
+The RTL in `rtl/` is frozen as it stands since commit `a5aafd4`
+(`STAGING_DEPTH` 8, credit count 8 in the partition); the freeze is
+declared in the commit that added this section. The runs of this pass called
+for no further RTL change: the misses they found were fixed in the flow (tie
+fanout, clock fanout, load margin, the clock stage) and in the bench (the
+power-on reset before the first clock edge). Coverage meets its bar at both
+levels with no exclusion (partition 100% of lines and 99.0% of branches, top
+99.7% and 99.2%; 15 points in constant functions are not counted by the
+command). From here an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit message.
 
 ## Building and testing
 
@@ -81,32 +117,41 @@ The test command is:
 
     make ci
 
-It runs, from an empty `build/`, `signoff run --only lock,design,bench,mutants`
-at both levels, the partition's flow through placement with its own checks
-for unconstrained endpoints, unmatched constraints, illegal macros and
-unconnected supplies, `signoff run --early` at both levels, and
-`make check-floorplan`, and ends with a line `N passed, N failed`. `.ci/run`
-calls it. At commit `10e6cb2` it ended with `6 passed, 0 failed` in 17 minutes
-40 seconds from an empty build folder, with THREADS=5 (the partition's open
-mutant bar and the top's size are on the pending list). The bench changes of
-`cedf99e` were run through the same bench and mutant checks at both levels;
-the one later flow change (an unused SDC fallback removed from the partition's
-setup) was run through `make ci-flow` at `0258ae9`, which passed with the same
-placed slack.
+It runs, from an empty `build/`, in two groups side by side: the sign-off
+command's `lock,design,bench,coverage,mutants` at both levels, the
+four-state Icarus simulation and the divided-clock phase simulation with
+their failing cases (`tests/sim.mk`); and the partition's flow through
+placement with its own flow check, `signoff run --early` at both levels (the
+top against the partition's placed models), `make check-floorplan` and the
+scan shift simulation of all 4 + 17 chains on the placed netlists
+(`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
+it with `THREADS=6`. At commit `97fa8c6` it ended with `11 passed, 0
+failed` in 25 minutes 17 seconds from an empty build folder. The bench
+change of `fbc6265` was run through the bench, coverage and mutant checks
+at both levels with the same figures; the later commits change the route
+and final stages, the records and the documents, which `make ci` does not
+run.
 
-Other targets: `make partition` and `make top` (synthesis, floorplan, power
-grid and placement, each stage redone when the content of its inputs changes),
-`make views` (the partition's LEF and Liberty for the top), `make model`
-(the Murphi models, outside CI), `make signoff` (the whole sign-off run of
-both levels; it fails today because no routed database or GDS exists).
-`python3 model/rtx_rate_model.py` is the cycle model that chose the scheduler's
-grant rule, and `python3 model/rtx_model.py --check` the reference model.
+`make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
+placement with scan, clock tree, hold, routing, antennas, fill, layout
+stream, the partition's views one corner a session) and then runs the
+sign-off command on the partition and on the top, the project's own flat
+timing and clock-tree check, the utilization and channel check, the IR
+drop of both levels added, the scan shift simulation on the final
+netlists, and the four-state and phase simulations; it ends with
+`N passed, N failed`. Every stage is redone when the content of its inputs
+changes (`THREADS` is part of that content and is pinned at 8). Other
+targets: `make partition`, `make top`, `make views`, `make model` (the
+Murphi models, outside CI, about 10 minutes), and each own check with its
+`*-case` target that must see the check fail on a bad input.
 
 The project needs these tools, all installed on the development machine:
 the `signoff` command (the project's sign-off; only SIGNOFF PASS signs the
 block off), OpenROAD with OpenSTA, Yosys with its built-in read_slang,
-Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, GNU
-make, Python 3, and Debian's `rumur` for `make model`.
+Verilator, Icarus Verilog 13, KLayout with its Python module, the installed
+OpenROAD flow scripts' IHP platform files (`$FLOW_HOME`, read where they lie
+for the extraction rules and the layout stream), the IHP SG13G2 PDK in
+`$PDK_ROOT`, GNU make, Python 3, and Debian's `rumur` for `make model`.
 
 ## Layout of the repository
 
@@ -114,9 +159,9 @@ make, Python 3, and Debian's `rumur` for `make model`.
 |---|---|
 | `rtl/common`, `rtl/partition`, `rtl/top` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers in `rtl/common` |
 | `tb/` | the top-level self-checking bench |
+| `tests/` | the project's own simulations (`sim.mk`: four-state and phase; `scan.mk`: scan shift) and `cases/` with the vectors and bad inputs they read |
 | `model/` | reference model, rate model, Murphi models and their findings |
-| `tests/cases/` | vectors written by `model/rtx_model.py` |
-| `flow/` | the Tcl flow library, per-level setup, floorplan, power grid, placement and view scripts, Yosys scripts, constraints, and the project's own checks |
+| `flow/` | Yosys scripts, the Tcl flow library, per-level stage scripts, constraints, and the project's own checks (`flow/check`) |
 | `signoff/` | sign-off configurations, the specification's locked limits, the pending list |
 | `doc/` | specification, interface, review table, verification plan, integration notes |
 | `runs/` | the run table and one record per run that decided something |
