@@ -34,7 +34,8 @@ are below and in `signoff/pending`.
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): run 010 is the partition at commit
 `97fa8c6` with its whole sign-off run, run 011 the top at commit
-`20d631e`. The bench figures are the sign-off command's bench check at
+`20d631e`, run 012 the partition rebuilt with the route stage's repairs
+at the same commit. The bench figures are the sign-off command's bench check at
 commit `fbc6265`.
 
 | Target (specification) | Limit | Measured | Source | State |
@@ -48,7 +49,7 @@ commit `fbc6265`.
 | Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, 3 of 42 items); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off run 010; run 011's final report | open |
 | Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16 | sign-off run 010 | open; fixed in the route stage, rerun pending |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
-| Utilization, partition / top | 52% / 50% | 51.9% (global route, run 010) / 50.2% (after hold, run 011) | stage reports | partition met as estimated, top over; own check on final layouts not run |
+| Utilization, partition / top | 52% / 50% | 51.9% (run 010), 52.8% with one tie cell a load (run 012) / 50.2% (after hold, run 011) | stage reports at global route and hold | both over; own check on final layouts not run |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
 | Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition also passed sign-off's routing check | runs 010 / 011 | partition met, top not signed off |
 | DRC (kit deck) and LVS | clean | partition: no marker from the main rules (front end, back end, wells) or four of the six extra rule sets, two extra sets unfinished after 106 minutes; LVS passed | sign-off run 010 | partition met as far as run; top not run |
@@ -78,10 +79,12 @@ GDS with LVS, antennas, routing, IR, power and every setup item passing at
 sign-off, and the top routed without overflow or router violation.
 
 Open, in the order they will be worked:
-- The partition rebuilt with the route stage's tie, clock-fanout and load
-  repairs, then its whole sign-off run again; the three hold and removal
-  misses of 11 to 27 ps at the fast corner by an ECO on its routed database
-  if they remain. The rebuild was running when this revision was written.
+- The partition's sign-off run on its rebuild with the route stage's tie,
+  clock-fanout and load repairs (run 012) was running when this revision
+  was written; the three hold and removal misses of 11 to 27 ps at the fast
+  corner go to an ECO on its routed database if they remain. The tie cells,
+  one a load, took it to 52.8% against its 52% target; up to 8 loads can
+  share one.
 - The top's final stage (one more antenna round, fill, layout stream) and
   its whole sign-off run, then the project's flat timing, clock-tree,
   utilization and IR scripts and the scan shift simulation on the final
@@ -125,12 +128,10 @@ placement with its own flow check, `signoff run --early` at both levels (the
 top against the partition's placed models), `make check-floorplan` and the
 scan shift simulation of all 4 + 17 chains on the placed netlists
 (`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
-it with `THREADS=6`. At commit `97fa8c6` it ended with `11 passed, 0
-failed` in 25 minutes 17 seconds from an empty build folder. The bench
-change of `fbc6265` was run through the bench, coverage and mutant checks
-at both levels with the same figures; the later commits change the route
-and final stages, the records and the documents, which `make ci` does not
-run.
+it with `THREADS=6`. At commit `13ff683` it ended with `11 passed, 0
+failed` in 29 minutes from an empty build folder, on a machine busy with
+routing; the later commits change records, documents, pending rows and the
+sign-off configurations' DRC setting, which `make ci` does not read.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold, routing, antennas, fill, layout
