@@ -47,7 +47,7 @@ commit `fbc6265`.
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
 | Setup at 115 MHz, every mode and corner | 0 ns | partition +3.760 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 010; run 011's final report | partition met; top not signed off |
 | Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, 3 of 42 items); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off run 010; run 011's final report | open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16 | sign-off run 010 | open; fixed in the route stage, rerun pending |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16 | sign-off run 010 | open; fixed in the route stage (run 012), its sign-off run pending |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
 | Utilization, partition / top | 52% / 50% | 51.9% (run 010), 52.8% with one tie cell a load (run 012) / 50.2% (after hold, run 011) | stage reports at global route and hold | both over; own check on final layouts not run |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
@@ -85,10 +85,10 @@ Open, in the order they will be worked:
   corner go to an ECO on its routed database if they remain. The tie cells,
   one a load, took it to 52.8% against its 52% target; up to 8 loads can
   share one.
-- The top's final stage (one more antenna round, fill, layout stream) and
-  its whole sign-off run, then the project's flat timing, clock-tree,
-  utilization and IR scripts and the scan shift simulation on the final
-  netlists (`make signoff`).
+- The top's whole sign-off run (running when this revision was written),
+  then the project's flat timing, clock-tree, utilization and IR scripts
+  and the scan shift simulation on the final netlists (`make signoff`), and
+  the top's one antenna net left after its final stage.
 - The top's hold at the slow corner (-0.937 ns from the divider's run flag
   and counter on the trunk's end): the hold stage needs a second session at
   the slow corner. Its utilization after hold repair, 50.2% against its 50%
