@@ -46,8 +46,8 @@ commit `fbc6265`.
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
 | Setup at 115 MHz, every mode and corner | 0 ns | partition +3.760 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 010; run 011's final report | partition met; top not signed off |
-| Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, 3 of 42 items); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off run 010; run 011's final report | open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16 | sign-off run 010 | open; fixed in the route stage (run 012), its sign-off run pending |
+| Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, run 010) and -0.103 ns (slow, SRAM data input, run 012); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off runs 010 and 012; run 011's final report | open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition run 010: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16; run 012: slew and fanout met, one SRAM output still at 88.5 fF, `scan_in[3]` without a port buffer | sign-off runs 010 and 012 | open |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
 | Utilization, partition / top | 52% / 50% | 51.9% (run 010), 52.8% with one tie cell a load (run 012) / 50.2% (after hold, run 011) | stage reports at global route and hold | both over; own check on final layouts not run |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
@@ -79,12 +79,13 @@ GDS with LVS, antennas, routing, IR, power and every setup item passing at
 sign-off, and the top routed without overflow or router violation.
 
 Open, in the order they will be worked:
-- The partition's sign-off run on its rebuild with the route stage's tie,
-  clock-fanout and load repairs (run 012) was running when this revision
-  was written; the three hold and removal misses of 11 to 27 ps at the fast
-  corner go to an ECO on its routed database if they remain. The tie cells,
-  one a load, took it to 52.8% against its 52% target; up to 8 loads can
-  share one.
+- The partition after its rebuild (run 012): the first checks of its
+  sign-off run show the tie slew and clock fanout gone, and leave one SRAM
+  output at 88.5 fF, `scan_in[3]` without a port buffer, hold misses of up
+  to 0.103 ns (slow corner, SRAM data inputs) and 8 script-split clock
+  nets without parasitics in the extraction. Hold goes to an ECO on the
+  routed database with extracted parasitics. The tie cells, one a load,
+  took it to 52.8% against its 52% target; up to 8 loads can share one.
 - The top's whole sign-off run (running when this revision was written),
   then the project's flat timing, clock-tree, utilization and IR scripts
   and the scan shift simulation on the final netlists (`make signoff`), and
