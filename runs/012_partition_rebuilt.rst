@@ -37,8 +37,41 @@ Layout
 
 .. image:: 012_partition_final.png
 
+Sign-off
+--------
+
+``signoff run signoff/rtx_partition.toml`` ran whole (without the kit's
+extra DRC rules) and ended in SIGNOFF FAIL with 18 checks passed, among
+them drc, lvs, routing, antenna, clocks, mutants, coverage and bench, and
+``setup_slack_ns=3.8175``, ``hold_slack_ns=-0.10327``:
+
+::
+
+   OPEN  electrical   12 of 19 items passed
+         capacitance/func/slow_1p08V_125C: 4 pins over; worst
+         u_store0.u_ram/A_DOUT[16] 88.52 fF (at most 64)
+         port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+   OPEN  slack        37 of 42 items passed
+         hold/func/slow_1p08V_125C: -0.10327 ns,
+         u_store_port.g_data[1].data_value[59]$_DFF_P_/Q to u_store1.u_ram/A_DIN[59]
+   FAIL  parasitics   8 of 31772 loaded nets have no or partial parasitics:
+         clknet_0_u_sender_g_line_1__u_word1_gate_gated_clk_split0, ...
+   FAIL  gatesim, equiv, rtl, structure, crossings, power, ir
+         yosys: final.v:93281: Cannot add cell
+         `\clknet_0_u_sender_g_line_0__u_word0_gate_gated_clk_split0'
+         because a signal with the same name was already created
+   FAIL  record       runs/signoff.csv has no row for rtx_partition
+
+The tie-cell slew and the clock fanout of run 010 are gone. The script that
+splits wide clock nets gave each new buffer and its net the same name, so
+the netlist writer gave both one identifier; no netlist reader took it, and
+the extraction could not match those nets. ``flow/lib/pre_route.tcl`` now
+names the nets apart; the route stage has not been rerun with it. The SRAM
+output at 88.5 fF and the missing port buffer on ``scan_in[3]`` remain for
+the route stage, and the hold misses for an ECO on the routed database.
+
 Not checked
 -----------
 
-The whole sign-off run of this layout was running when this record was
-written. Its views for the top were written one corner a session.
+The checks that read the final netlist did not run on this layout. Its
+views for the top were written one corner a session.

@@ -45,9 +45,11 @@ proc split_clock_fanout { limit } {
     set size [expr {int(ceil([llength $loads] / double($groups)))}]
     for { set group 0 } { $group < $groups } { incr group } {
       set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      # Instance and net need names of their own: the netlist writer gives
+      # both the same identifier otherwise, which no netlist reader takes.
       set name "[string map {\\ {} [ _ ] _ . _ / _} [$net getName]]_split$group"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       set x 0
       set y 0

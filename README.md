@@ -24,11 +24,11 @@ partition is in `runs/010_partition_final.png`.*
 **Not signed off.** The RTL is frozen (see below). The
 partition has been taken to GDS and through a sign-off run of every check
 (run 010); its misses are known and their fixes are in the flow, and the
-rebuilt partition was being signed off when this revision was written. The
+rebuilt partition (run 012) was signed off once more. The
 top is placed with its 17 scan chains, has its clock trunk and trees, hold
 repair, and is routed to GDS with no router violation and positive setup
 slack at the slow corner on extracted parasitics (run 011); its whole
-sign-off run had not been made when this revision was written. Open items
+sign-off run was stopped with the session, part-way. Open items
 are below and in `signoff/pending`.
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
@@ -52,7 +52,7 @@ commit `fbc6265`.
 | Utilization, partition / top | 52% / 50% | 51.9% (run 010), 52.8% with one tie cell a load (run 012) / 50.2% (after hold, run 011) | stage reports at global route and hold | both over; own check on final layouts not run |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
 | Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition also passed sign-off's routing check | runs 010 / 011 | partition met, top not signed off |
-| DRC (kit deck) and LVS | clean | partition: no marker from the main rules (front end, back end, wells) or four of the six extra rule sets, two extra sets unfinished after 106 minutes; LVS passed | sign-off run 010 | partition met as far as run; top not run |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed in run 012; in run 010 four of the six extra rule sets were clean and two unfinished after 106 minutes | sign-off runs 010, 012 | partition met; top not run |
 | Antennas | none | partition passed; top one net left after its final stage's round | sign-off run 010; run 011 | partition met, top open |
 | Static IR drop per rail | 3% (1.5% per level) | partition passed sign-off's ir check | sign-off run 010 | partition met; the two levels added not measured |
 | Insertion delay to any sink | 6.0 ns | about 5.3 ns at the top's clk_port registers, partition pins 3.3 ns plus the partition's 1.83 ns (placement parasitics) | run 011 | open (the flat check needs the top's sign-off run) |
@@ -63,7 +63,7 @@ commit `fbc6265`.
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain shifts its exact length | `make scan-sim` on the placed netlists | met at placement; final netlists not run |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
 | Gate simulation | every run passes | partition 16 of 16 after the bench's power-on reset was fixed; top not run | `signoff run --only gatesim` on run 010 | partition met |
-| Whole sign-off | SIGNOFF PASS | partition: electrical, slack and gatesim (before the bench fix) failed, every other check that ended passed, stopped in the DRC extra rules; top not run | runs 010 / 011 | open |
+| Whole sign-off | SIGNOFF PASS | partition run 012: SIGNOFF FAIL, 18 checks passed (DRC, LVS, routing, antenna, clocks, mutants among them), electrical and slack open, seven checks blocked by the split nets' name clash; top: stopped after 7 checks passed and antenna failed | runs 010, 012 / 011 | open |
 
 ## What is closed and what is open
 
@@ -79,17 +79,22 @@ GDS with LVS, antennas, routing, IR, power and every setup item passing at
 sign-off, and the top routed without overflow or router violation.
 
 Open, in the order they will be worked:
-- The partition after its rebuild (run 012): the first checks of its
-  sign-off run show the tie slew and clock fanout gone, and leave one SRAM
+- The partition after its rebuild (run 012, whole sign-off run: 18 checks
+  passed, DRC and LVS among them): the tie slew and clock fanout are gone.
+  The script that splits wide clock nets named each new net like its
+  buffer, so the final netlist did not load and seven checks that read it
+  could not run; `flow/lib/pre_route.tcl` now names them apart, and the
+  route stage is the next rerun, at both levels. Left after that: one SRAM
   output at 88.5 fF, `scan_in[3]` without a port buffer, hold misses of up
-  to 0.103 ns (slow corner, SRAM data inputs) and 8 script-split clock
-  nets without parasitics in the extraction. Hold goes to an ECO on the
-  routed database with extracted parasitics. The tie cells, one a load,
-  took it to 52.8% against its 52% target; up to 8 loads can share one.
-- The top's whole sign-off run (running when this revision was written),
-  then the project's flat timing, clock-tree, utilization and IR scripts
-  and the scan shift simulation on the final netlists (`make signoff`), and
-  the top's one antenna net left after its final stage.
+  to 0.103 ns (slow corner, SRAM data inputs) for an ECO on the routed
+  database with extracted parasitics, and 52.8% utilization against 52%
+  (one tie cell a load; up to 8 loads can share one).
+- The top's whole sign-off run: it was stopped with the session after size,
+  design, bench, coverage, placement, mutants and grid had passed and
+  antenna had failed on the one net left after the final stage; its 10
+  split clock nets carry the same name clash. Then the project's flat
+  timing, clock-tree, utilization and IR scripts and the scan shift
+  simulation on the final netlists (`make signoff`).
 - The top's hold at the slow corner (-0.937 ns from the divider's run flag
   and counter on the trunk's end): the hold stage needs a second session at
   the slow corner. Its utilization after hold repair, 50.2% against its 50%
