@@ -81,7 +81,9 @@ $(eval $(call openroad_stage,rtx_partition,pdn,floorplan,$(P)/floorplan/rtx_part
 $(eval $(call openroad_stage,rtx_partition,place,pdn,$(P)/pdn/rtx_partition.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,cts,place,$(P)/place/rtx_partition.odb,$(CONSTRAINTS)))
 $(eval $(call openroad_stage,rtx_partition,route,cts,$(P)/cts/rtx_partition.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
-$(eval $(call openroad_stage,rtx_partition,final,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Repairs on extracted parasitics, and routing of what they changed
+$(eval $(call openroad_stage,rtx_partition,eco,route,$(P)/route/rtx_partition.odb,$(CONSTRAINTS) flow/lib/eco.tcl))
+$(eval $(call openroad_stage,rtx_partition,final,eco,$(P)/eco/rtx_partition.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_partition-synth:     $(P)/synth/rtx_partition.v
 rtx_partition-floorplan: $(P)/floorplan/rtx_partition.odb
@@ -89,6 +91,7 @@ rtx_partition-pdn:       $(P)/pdn/rtx_partition.odb
 rtx_partition-place:     $(P)/place/rtx_partition.odb
 rtx_partition-cts:       $(P)/cts/rtx_partition.odb
 rtx_partition-route:     $(P)/route/rtx_partition.odb
+rtx_partition-eco:       $(P)/eco/rtx_partition.odb
 rtx_partition-final:     $(P)/final/rtx_partition.odb
 partition:               rtx_partition-final
 
@@ -161,15 +164,20 @@ $(eval $(call openroad_stage,rtx_top,place,pdn,$(T)/pdn/rtx_top.odb,$(CONSTRAINT
 # Sign-off times it by the routed partition's models.
 $(eval $(call openroad_stage,rtx_top,cts,place,$(T)/place/rtx_top.odb $(P)/views/cts/rtx_partition_slow.lib,$(CONSTRAINTS) $(P)/views/cts.sha))
 
-# Hold is repaired with the fast corner alone, views included.
+# Hold is repaired one corner a session, views included: the fast corner
+# first, then the slow one, where the trunk's end runs furthest ahead of
+# the leaves.
 $(T)/hold/inputs.sha: $(T)/cts/inputs.sha FORCE
 	$(call hash_inputs,$@,$(T)/cts/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/hold.tcl $(CONSTRAINTS))
 
 $(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/cts/rtx_top.odb
-	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),CORNER=fast)
+	$(call run_openroad,flow/rtx_top/hold.tcl,$(T)/hold_fast,CORNER=fast)
+	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),CORNER=slow)
 
 $(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
-$(eval $(call openroad_stage,rtx_top,final,route,$(T)/route/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# The top's repairs on extracted parasitics read the routed partition's views.
+$(eval $(call openroad_stage,rtx_top,eco,route,$(T)/route/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,eco,$(T)/eco/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
@@ -178,6 +186,7 @@ rtx_top-place:     $(T)/place/rtx_top.odb
 rtx_top-cts:       $(T)/cts/rtx_top.odb
 rtx_top-hold:      $(T)/hold/rtx_top.odb
 rtx_top-route:     $(T)/route/rtx_top.odb
+rtx_top-eco:       $(T)/eco/rtx_top.odb
 rtx_top-final:     $(T)/final/rtx_top.odb
 top:               rtx_top-final
 

@@ -15,7 +15,7 @@ set_dont_use $dont_use
 set test_ports [get_ports {scan_en test_mode}]
 set dir [stage_dir route]
 source [file join $flow_root lib pre_route.tcl]
-repair_before_routing
+repair_before_routing 1
 
 # ----------------------------------------------------------------------------
 # Global routing
