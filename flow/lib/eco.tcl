@@ -32,7 +32,7 @@ proc eco_changed_nets { before } {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET} } {
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
         dict set nets [$net getName] $net
       }
     }
@@ -41,7 +41,30 @@ proc eco_changed_nets { before } {
   return [dict values $nets]
 }
 
-proc eco_extract { corners path } {
+# Extraction orders each net's wire afresh, and the detailed router then
+# reads some of them as diagonal segments (DRT-1010, seen on the partition).
+# The routed database is therefore extracted in a session of its own, and
+# this session reads only the SPEF.
+proc eco_extract_apart { stage corners path } {
+  set dir [stage_dir eco]
+  set script [open $dir/extract.tcl w]
+  puts $script "source [list $::level_setup]"
+  puts $script "open_stage [list $stage]"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file [list $::kit_rcx_rules]"
+  puts $script "write_spef [list $path.tmp]"
+  close $script
+  exec openroad -threads [ord::thread_count] -no_init -exit -log $dir/extract.log $dir/extract.tcl \
+    > $dir/extract.out 2>@1
+  file rename -force $path.tmp $path
+  foreach corner $corners {
+    read_spef -corner $corner $path
+  }
+}
+
+# Extraction in this session, for the report after the repairs. The
+# database must be saved before it.
+proc eco_extract_here { corners path } {
   extract_parasitics -ext_model_file $::kit_rcx_rules
   write_spef $path
   foreach corner $corners {
@@ -64,12 +87,12 @@ proc eco_report { dir name } {
 proc run_eco { corners hold_margin } {
   set dir [stage_dir eco]
   define_process_corner -ext_model_index 0 X
-  set summary [open $dir/summary.txt w]
+  set ::eco_summary [open $dir/summary.txt w]
 
-  eco_extract $corners $dir/$::design.route.spef
+  eco_extract_apart route $corners $dir/$::design.route.spef
   set test_ports [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_ports
-  puts $summary [eco_report $dir before]
+  puts $::eco_summary [eco_report $dir before]
 
   set_routing_layers -signal $::signal_layers -clock Metal3-$::top_layer
   set_global_routing_layer_adjustment Metal2 0.65
@@ -89,7 +112,7 @@ proc run_eco { corners hold_margin } {
   check_placement
 
   set nets [eco_changed_nets $before]
-  puts $summary "nets routed again: [llength $nets]"
+  puts $::eco_summary "nets routed again: [llength $nets]"
   foreach net $nets {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
@@ -100,10 +123,18 @@ proc run_eco { corners hold_margin } {
   global_connect
   if { [llength $nets] > 0 } {
     detailed_route -output_drc $dir/drc.rpt -verbose 1
-    eco_extract $corners $dir/$::design.eco.spef
   }
   set_case_analysis 0 $test_ports
-  puts $summary [eco_report $dir after]
-  close $summary
   check_antennas -report_file $dir/antenna.rpt
+  set ::eco_rerouted [llength $nets]
+}
+
+# After save_stage: the figures after the repairs, on a new extraction
+proc report_eco { corners } {
+  set dir [stage_dir eco]
+  if { $::eco_rerouted > 0 } {
+    eco_extract_here $corners $dir/$::design.eco.spef
+  }
+  puts $::eco_summary [eco_report $dir after]
+  close $::eco_summary
 }

@@ -2,7 +2,8 @@
 # eco.tcl  Partition repairs on the routed database, extracted parasitics
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
+source $level_setup
 source [file join $flow_root lib eco.tcl]
 
 read_kit_lefs $macros $extra_lefs
@@ -17,4 +18,5 @@ set_dont_use $dont_use
 # The partition has no divided clock, so both corners are loaded at once.
 run_eco {slow fast} 0.05
 save_stage eco
+report_eco {slow fast}
 save_layout_image [file join [stage_dir eco] layout.png]

@@ -2,7 +2,8 @@
 # eco.tcl  Top repairs on the routed database, extracted parasitics
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
+source $level_setup
 source [file join $flow_root lib eco.tcl]
 
 # The routed partition's own timing views, one corner each, take the place
@@ -21,4 +22,5 @@ set_dont_use $dont_use
 # buffers that sign-off, one corner at a time, would not ask for.
 run_eco {slow fast} 0.05
 save_stage eco
+report_eco {slow fast}
 save_layout_image [file join [stage_dir eco] layout.png] 2600
