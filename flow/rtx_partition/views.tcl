@@ -38,8 +38,13 @@ set ::clock_tree_built 1
 read_constraints [file join $sdc_copy [file tail $sdc_func]]
 set_propagated_clock [all_clocks]
 if { $stage eq "final" } {
+  # extract_parasitics does not hand its figures to the timer: the final
+  # stage's report of run 013, which did not read them back, gave an SRAM
+  # input -0.406 ns of hold slack where its SPEF gives +0.393 ns.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit_rcx_rules
+  write_spef [file join $views ${design}_$corner.spef]
+  read_spef [file join $views ${design}_$corner.spef]
 } else {
   estimate_parasitics -placement
 }

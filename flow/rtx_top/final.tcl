@@ -23,6 +23,13 @@ set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
 repair_routed_antennas 1
 finish_level $gds_files $lefs
 
-report_extracted final
+# extract_parasitics does not hand its figures to the timer, so the SPEF is
+# read back before the report (run 013's partition report, without it, gave
+# an SRAM input -0.406 ns of hold slack where its SPEF gives +0.393 ns).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef [file join [stage_dir final] $design.$corner.spef]
+read_spef [file join [stage_dir final] $design.$corner.spef]
+report_stage final
 check_antennas -report_file [file join [stage_dir final] antenna.rpt]
 save_layout_image [file join [stage_dir final] layout.png] 2600
