@@ -28,6 +28,11 @@ proc merge_ties { cell port square limit } {
     if { [[$inst getMaster] getName] ne $cell } {
       continue
     }
+    # A tie that drives a port keeps its net: removing the net would remove
+    # the port with it (the top's constant outputs).
+    if { [[[$inst findITerm $port] getNet] getBTermCount] > 0 } {
+      continue
+    }
     lassign [$inst getLocation] x y
     dict lappend bins "[expr {$x / $step}],[expr {$y / $step}]" $inst
   }

@@ -4,38 +4,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set dir [stage_dir route]
-
-# ----------------------------------------------------------------------------
-# Repairs before routing, in a session of their own
-# ----------------------------------------------------------------------------
-# Merging the ties that repair_tie_fanout has just put in leaves the
-# resizer's own records of the removed cells behind: the top's global
-# routing then stopped with ORD-2008 (unknown master term type), and a
-# timing report after the merge ended without a message. The repairs run in
-# a session that only saves its database.
-set script [open $dir/pre_route.tcl w]
-puts $script "source [list [file normalize [file join [file dirname [info script]] setup.tcl]]]"
-puts $script {
 open_stage hold
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set block [ord::get_db_block]
+set dir   [stage_dir route]
 source [file join $flow_root lib pre_route.tcl]
 repair_before_routing
-save_stage pre_route
-}
-close $script
-exec openroad -threads [ord::thread_count] -no_init -exit -log $dir/pre_route.log $dir/pre_route.tcl \
-  > $dir/pre_route.out 2>@1
-
-open_stage pre_route
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Antenna cells at the partitions' edges
