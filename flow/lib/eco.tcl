@@ -108,6 +108,10 @@ proc run_eco { corners hold_margin } {
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use $::hold_cells
+  # A level may add edits of its own for misses the flow cannot time.
+  if { [llength [info commands eco_edits]] } {
+    eco_edits
+  }
   detailed_placement
   check_placement
 

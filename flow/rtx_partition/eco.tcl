@@ -15,6 +15,27 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 
+# ----------------------------------------------------------------------------
+# The reset's removal check in shift mode
+# ----------------------------------------------------------------------------
+# The flow times the functional mode, where rst_port_n has no hold relation
+# to clk_port. In shift mode the synchronizer is bypassed and rst_port_n is
+# held from the port registers' mean clock arrival with no minimum delay,
+# while the synchronizer's own clock arrives 0.1 ns after it: removal missed
+# by 0.021 ns at the fast corner in run 013's sign-off run. A delay cell
+# stands between the port buffer and the synchronizer's two reset pins; the
+# release is then timed against a recovery slack of over 8 ns.
+proc eco_edits {} {
+  set pins [get_pins {u_reset_sync.stage1$_DFF_PN0_/RESET_B u_reset_sync.stage2$_DFF_PN0_/RESET_B}]
+  if { [llength $pins] != 2 } {
+    error "the reset synchronizer's reset pins are not in the netlist"
+  }
+  set net [get_nets -of_objects [lindex $pins 0]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pins \
+    -buffer_name eco_reset_delay -net_name eco_reset_delay_net
+  puts "eco: delay cell before the reset synchronizer"
+}
+
 # The partition has no divided clock, so both corners are loaded at once.
 run_eco {slow fast} 0.05
 save_stage eco
