@@ -21,22 +21,21 @@ partition is in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off.** The RTL is frozen (see below). The
-partition has been taken to GDS and through a sign-off run of every check
-(run 010); its misses are known and their fixes are in the flow, and the
-rebuilt partition (run 012) was signed off once more. The
-top is placed with its 17 scan chains, has its clock trunk and trees, hold
-repair, and is routed to GDS with no router violation and positive setup
-slack at the slow corner on extracted parasitics (run 011); its whole
-sign-off run was stopped with the session, part-way. Open items
-are below and in `signoff/pending`.
+**Not signed off.** The RTL is frozen (see below). The partition (run 013,
+commit `c2c0972`'s flow) is routed to GDS with an ECO stage on extracted
+parasitics and passed every sign-off check but one: removal at the fast
+corner in shift mode, -0.021 ns from `rst_port_n` to its reset
+synchronizer. The ECO stage now puts a delay cell there (run 015, commit
+`f6c7d13`), whose sign-off run is under way. The top is being rebuilt from
+its hold stage (run 014: hold at both corners, merged ties, the ECO stage
+reading the routed partition's views); it has no whole sign-off run yet.
+Open items are below and in `signoff/pending`.
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`): run 010 is the partition at commit
-`97fa8c6` with its whole sign-off run, run 011 the top at commit
-`20d631e`, run 012 the partition rebuilt with the route stage's repairs
-at the same commit. The bench figures are the sign-off command's bench check at
-commit `fbc6265`.
+one record per run in `runs/`): run 013 is the partition with its whole
+sign-off run (`signoff run --record`, figures in `runs/signoff.csv`), run
+011 the top at commit `20d631e`. The bench figures are the sign-off
+command's bench check (commit `fbc6265`, and again in run 013).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,16 +44,16 @@ commit `fbc6265`.
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.760 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 010; run 011's final report | partition met; top not signed off |
-| Hold, every mode and corner | 0 ns | partition -0.027 ns (fast, run 010) and -0.103 ns (slow, SRAM data input, run 012); top -0.937 ns at the slow corner (divider's run flag into the staging), its hold stage repairs at the fast corner only | sign-off runs 010 and 012; run 011's final report | open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition run 010: 3261 RESET_B pins at 52 ns behind one tie cell, SRAM outputs at 90 fF, 4 clock nets at 16; run 012: slew and fanout met, one SRAM output still at 88.5 fF, `scan_in[3]` without a port buffer | sign-off runs 010 and 012 | open |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 013; run 011's final report | partition met; top not signed off |
+| Hold, every mode and corner | 0 ns | partition: func +0.050 ns (fast), shift -0.021 ns (removal, fast, `rst_port_n` to the synchronizer); top: -0.944 ns at the slow corner at global route (divider's run flag into the staging), for the ECO stage | sign-off run 013; run 014's global-route report | open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, port buffers on every input | sign-off run 013 | partition met; top not run |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
-| Utilization, partition / top | 52% / 50% | 51.9% (run 010), 52.8% with one tie cell a load (run 012) / 50.2% (after hold, run 011) | stage reports at global route and hold | both over; own check on final layouts not run |
+| Utilization, partition / top | 52% / 50% | 51.85% (sign-off run 013) / 50.3% at global route (run 014) | sign-off's figure; stage report | partition met; top over |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
-| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition also passed sign-off's routing check | runs 010 / 011 | partition met, top not signed off |
-| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed in run 012; in run 010 four of the six extra rule sets were clean and two unfinished after 106 minutes | sign-off runs 010, 012 | partition met; top not run |
-| Antennas | none | partition passed; top one net left after its final stage's round | sign-off run 010; run 011 | partition met, top open |
-| Static IR drop per rail | 3% (1.5% per level) | partition passed sign-off's ir check | sign-off run 010 | partition met; the two levels added not measured |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 013 / 011 | partition met, top not signed off |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells) | sign-off run 013 | partition met; top not run |
+| Antennas | none | partition passed; top one net left after run 011's final stage | sign-off run 013; run 011 | partition met, top open |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins | sign-off run 013 | partition met; the two levels added not measured |
 | Insertion delay to any sink | 6.0 ns | about 5.3 ns at the top's clk_port registers, partition pins 3.3 ns plus the partition's 1.83 ns (placement parasitics) | run 011 | open (the flat check needs the top's sign-off run) |
 | Skew within each clock and clk_il to derived clocks | 0.6 ns | gated and free registers' means aligned per tree; spread not measured flat | run 011 | open |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,605 logic cells | synthesis, runs 010 / 011 | met |
@@ -62,8 +61,8 @@ commit `fbc6265`.
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain shifts its exact length | `make scan-sim` on the placed netlists | met at placement; final netlists not run |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
-| Gate simulation | every run passes | partition 16 of 16 after the bench's power-on reset was fixed; top not run | `signoff run --only gatesim` on run 010 | partition met |
-| Whole sign-off | SIGNOFF PASS | partition run 012: SIGNOFF FAIL, 18 checks passed (DRC, LVS, routing, antenna, clocks, mutants among them), electrical and slack open, seven checks blocked by the split nets' name clash; top: stopped after 7 checks passed and antenna failed | runs 010, 012 / 011 | open |
+| Gate simulation | every run passes | partition 16 of 16 | sign-off run 013 | partition met; top not run |
+| Whole sign-off | SIGNOFF PASS | partition run 013: every check passed but slack (one shift-mode removal miss) and the stale pending rows; top: no whole run yet | sign-off run 013 | open |
 
 ## What is closed and what is open
 
@@ -75,37 +74,38 @@ levels, constraints for both levels in both modes, placement of both levels
 with every clock met, the top's own logic within its size bar since
 `STAGING_DEPTH` went to 8, the 17 top chains stitched through the
 partitions' chains, the top's clock trunk and trees, the partition routed to
-GDS with LVS, antennas, routing, IR, power and every setup item passing at
-sign-off, and the top routed without overflow or router violation.
+GDS with every sign-off check but one shift-mode removal item passing
+(run 013), and the top routed without overflow or router violation.
 
 Open, in the order they will be worked:
-- The partition after its rebuild (run 012, whole sign-off run: 18 checks
-  passed, DRC and LVS among them): the tie slew and clock fanout are gone.
-  The script that splits wide clock nets named each new net like its
-  buffer, so the final netlist did not load and seven checks that read it
-  could not run; `flow/lib/pre_route.tcl` now names them apart, and the
-  route stage is the next rerun, at both levels. Left after that: one SRAM
-  output at 88.5 fF, `scan_in[3]` without a port buffer, hold misses of up
-  to 0.103 ns (slow corner, SRAM data inputs) for an ECO on the routed
-  database with extracted parasitics, and 52.8% utilization against 52%
-  (one tie cell a load; up to 8 loads can share one).
-- The top's whole sign-off run: it was stopped with the session after size,
-  design, bench, coverage, placement, mutants and grid had passed and
-  antenna had failed on the one net left after the final stage; its 10
-  split clock nets carry the same name clash. Then the project's flat
-  timing, clock-tree, utilization and IR scripts and the scan shift
-  simulation on the final netlists (`make signoff`).
-- The top's hold at the slow corner (-0.937 ns from the divider's run flag
-  and counter on the trunk's end): the hold stage needs a second session at
-  the slow corner. Its utilization after hold repair, 50.2% against its 50%
-  target, comes from 2653 hold buffers at the fast corner.
+- The partition's shift-mode removal miss (-0.021 ns, run 013): run 015
+  adds a delay cell in front of the synchronizer's reset pins in the ECO
+  stage; its whole sign-off run decides it. The flow times the functional
+  mode only, so shift-mode hold is seen first at sign-off.
+- The top: run 014 rebuilds it from its hold stage. At global route its
+  slow-corner hold was -0.944 ns (the divider's run flag, clocked at the
+  trunk's end, into the staging registers 1.9 ns later on the tree), which
+  the hold stage's slow pass on placement estimates did not see (it found
+  one endpoint); the ECO stage repairs it on extracted parasitics. Then the
+  top's whole sign-off run and the project's flat timing, clock-tree,
+  utilization and IR scripts and the scan shift simulation on the final
+  netlists (`make signoff`).
+- The top's utilization, 50.3% at global route against 50%: the merged
+  ties saved about 39,000 um2, the hold buffers of both corners cost more.
+  Meeting it needs a larger core from the floorplan on, which redoes the
+  whole top.
+- The partition's own final-stage report (`flow/lib/final.tcl`) does not
+  read its SPEF back, so its figures are not sign-off's (run 013 read hold
+  -0.406 ns where the SPEF gives +0.393 ns); the views and the top's final
+  report read it. The partition's route stage merges ties in the session
+  that routes, as the top's does.
 - Insertion delay and skew are measured only on placement parasitics at the
   top so far; the flat check will give the figures against 6.0 and 0.6 ns.
 - Mutant survivors that no port shows (listed in the sign-off report): the
   partition's slot age bit, `il_count` without reset and the framer's early
   opening; the top's four data and three control survivors.
-- The kit's extra DRC rules run at the partition but are left out at the
-  top, as at a release of a design over 10,000 cells.
+- The kit's extra DRC rules are left out at both levels, as the command
+  does for a design over 10,000 cells.
 
 ## RTL freeze
 
