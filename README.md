@@ -21,20 +21,18 @@ partition is in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off.** The RTL is frozen (see below). The partition (run 013,
-commit `c2c0972`'s flow) is routed to GDS with an ECO stage on extracted
-parasitics and passed every sign-off check but one: removal at the fast
-corner in shift mode, -0.021 ns from `rst_port_n` to its reset
-synchronizer. The ECO stage now puts a delay cell there (run 015, commit
-`f6c7d13`), whose sign-off run is under way. The top is being rebuilt from
+**The partition is signed off; the block is not.** The RTL is frozen (see
+below). The partition (run 015, commit `f6c7d13`) is routed to GDS with an
+ECO stage on extracted parasitics, and its whole sign-off run ended in
+SIGNOFF PASS (28 checks passed, both modes, three corners). The top is being rebuilt from
 its hold stage (run 014: hold at both corners, merged ties, the ECO stage
 reading the routed partition's views); it has no whole sign-off run yet.
 Open items are below and in `signoff/pending`.
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`): run 013 is the partition with its whole
+one record per run in `runs/`): run 015 is the partition with its whole
 sign-off run (`signoff run --record`, figures in `runs/signoff.csv`), run
-011 the top at commit `20d631e`. The bench figures are the sign-off
+014 the top being rebuilt, run 011 the top at commit `20d631e`. The bench figures are the sign-off
 command's bench check (commit `fbc6265`, and again in run 013).
 
 | Target (specification) | Limit | Measured | Source | State |
@@ -44,16 +42,16 @@ command's bench check (commit `fbc6265`, and again in run 013).
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 013; run 011's final report | partition met; top not signed off |
-| Hold, every mode and corner | 0 ns | partition: func +0.050 ns (fast), shift -0.021 ns (removal, fast, `rst_port_n` to the synchronizer); top: -0.944 ns at the slow corner at global route (divider's run flag into the staging), for the ECO stage | sign-off run 013; run 014's global-route report | open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, port buffers on every input | sign-off run 013 | partition met; top not run |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 015; run 011's final report | partition met; top not signed off |
+| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top: -0.944 ns at the slow corner at global route (divider's run flag into the staging), for the ECO stage | sign-off run 015; run 014's global-route report | partition met; top open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port | sign-off run 015 | partition met; top not run |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
-| Utilization, partition / top | 52% / 50% | 51.85% (sign-off run 013) / 50.3% at global route (run 014) | sign-off's figure; stage report | partition met; top over |
+| Utilization, partition / top | 52% / 50% | 51.85% (sign-off run 015) / 50.3% at global route (run 014) | sign-off's figure; stage report | partition met; top over |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
-| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 013 / 011 | partition met, top not signed off |
-| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells) | sign-off run 013 | partition met; top not run |
-| Antennas | none | partition passed; top one net left after run 011's final stage | sign-off run 013; run 011 | partition met, top open |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins | sign-off run 013 | partition met; the two levels added not measured |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 015 / 011 | partition met, top not signed off |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells) | sign-off run 015 | partition met; top not run |
+| Antennas | none | partition passed; top one net left after run 011's final stage | sign-off run 015; run 011 | partition met, top open |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins | sign-off run 015 | partition met; the two levels added not measured |
 | Insertion delay to any sink | 6.0 ns | about 5.3 ns at the top's clk_port registers, partition pins 3.3 ns plus the partition's 1.83 ns (placement parasitics) | run 011 | open (the flat check needs the top's sign-off run) |
 | Skew within each clock and clk_il to derived clocks | 0.6 ns | gated and free registers' means aligned per tree; spread not measured flat | run 011 | open |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,605 logic cells | synthesis, runs 010 / 011 | met |
@@ -61,8 +59,8 @@ command's bench check (commit `fbc6265`, and again in run 013).
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain shifts its exact length | `make scan-sim` on the placed netlists | met at placement; final netlists not run |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
-| Gate simulation | every run passes | partition 16 of 16 | sign-off run 013 | partition met; top not run |
-| Whole sign-off | SIGNOFF PASS | partition run 013: every check passed but slack (one shift-mode removal miss) and the stale pending rows; top: no whole run yet | sign-off run 013 | open |
+| Gate simulation | every run passes | partition 16 of 16 | sign-off run 015 | partition met; top not run |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks; top: no whole run yet | sign-off run 015 | partition met; top open |
 
 ## What is closed and what is open
 
@@ -74,14 +72,13 @@ levels, constraints for both levels in both modes, placement of both levels
 with every clock met, the top's own logic within its size bar since
 `STAGING_DEPTH` went to 8, the 17 top chains stitched through the
 partitions' chains, the top's clock trunk and trees, the partition routed to
-GDS with every sign-off check but one shift-mode removal item passing
-(run 013), and the top routed without overflow or router violation.
+GDS and signed off (run 015, SIGNOFF PASS), and the top routed without
+overflow or router violation (run 011).
 
 Open, in the order they will be worked:
-- The partition's shift-mode removal miss (-0.021 ns, run 013): run 015
-  adds a delay cell in front of the synchronizer's reset pins in the ECO
-  stage; its whole sign-off run decides it. The flow times the functional
-  mode only, so shift-mode hold is seen first at sign-off.
+- The flow times the functional mode only, so shift-mode hold is seen
+  first at sign-off (run 013's reset removal miss, mended by a scripted ECO
+  edit in run 015). The top's shift mode will be seen the same way.
 - The top: run 014 rebuilds it from its hold stage. At global route its
   slow-corner hold was -0.944 ns (the divider's run flag, clocked at the
   trunk's end, into the staging registers 1.9 ns later on the tree), which
@@ -97,8 +94,7 @@ Open, in the order they will be worked:
 - The partition's own final-stage report (`flow/lib/final.tcl`) does not
   read its SPEF back, so its figures are not sign-off's (run 013 read hold
   -0.406 ns where the SPEF gives +0.393 ns); the views and the top's final
-  report read it. The partition's route stage merges ties in the session
-  that routes, as the top's does.
+  report read it.
 - Insertion delay and skew are measured only on placement parasitics at the
   top so far; the flat check will give the figures against 6.0 and 0.6 ns.
 - Mutant survivors that no port shows (listed in the sign-off report): the
