@@ -84,7 +84,8 @@ proc eco_report { dir name } {
 
 # corners: the corners loaded in this session
 # hold_margin: ns kept above every hold check
-proc run_eco { corners hold_margin } {
+# setup_margin: when given, setup is repaired first to this margin
+proc run_eco { corners hold_margin {setup_margin ""} } {
   set dir [stage_dir eco]
   define_process_corner -ext_model_index 0 X
   set ::eco_summary [open $dir/summary.txt w]
@@ -105,6 +106,9 @@ proc run_eco { corners hold_margin } {
   # test_mode are left free while repairing.
   unset_case_analysis $test_ports
   repair_design -slew_margin 10 -cap_margin 10
+  if { $setup_margin ne "" } {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
   unset_dont_use $::hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   set_dont_use $::hold_cells

@@ -20,7 +20,10 @@ set_dont_use $dont_use
 # With both corners loaded, the divided clocks get the slow corner's latency
 # up to their dividers at the fast corner too. That can only add hold
 # buffers that sign-off, one corner at a time, would not ask for.
-run_eco {slow fast} 0.05
+# Extraction gave the top's long scheduler-to-bank-port paths up to 0.8 ns
+# less setup slack than the global-route estimates (run 014), so the top's
+# ECO repairs setup before hold.
+run_eco {slow fast} 0.05 0.05
 save_stage eco
 report_eco {slow fast}
 save_layout_image [file join [stage_dir eco] layout.png] 2600
