@@ -130,10 +130,9 @@ placement with its own flow check, `signoff run --early` at both levels (the
 top against the partition's placed models), `make check-floorplan` and the
 scan shift simulation of all 4 + 17 chains on the placed netlists
 (`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
-it with `THREADS=6`. At commit `13ff683` it ended with `11 passed, 0
-failed` in 29 minutes from an empty build folder, on a machine busy with
-routing; the later commits change records, documents, pending rows and the
-sign-off configurations' DRC setting, which `make ci` does not read.
+it with `THREADS=6`. At commit `5412a49` it ended with `11 passed, 0
+failed` in about 27 minutes, from a fresh clone with an empty HOME and an
+empty build folder, on a machine routing the top alongside.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold, routing, antennas, fill, layout
