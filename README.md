@@ -135,8 +135,10 @@ failed` in about 27 minutes, from a fresh clone with an empty HOME and an
 empty build folder, on a machine routing the top alongside.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
-placement with scan, clock tree, hold, routing, antennas, fill, layout
-stream, the partition's views one corner a session) and then runs the
+placement with scan, clock tree, hold at each corner alone at the top,
+routing with antennas, an ECO stage that repairs the routed layout on its
+extracted parasitics and routes what changed, fill, layout stream, the
+partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
 drop of both levels added, the scan shift simulation on the final
