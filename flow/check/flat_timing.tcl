@@ -142,7 +142,10 @@ if { [info exists ::env(CASE)] && $::env(CASE) ne "" } {
 }
 
 # A driver whose net has no load has no wire, so no parasitics, and is left
-# out (unused bits of the APB write data, for example).
+# out (unused bits of the APB write data, for example). So is an output
+# with no net at all: the clock trees' dummy loads (clkload*) leave theirs
+# unconnected, and the first run on final layouts counted their 1782
+# outputs as loaded drivers without parasitics.
 if { !$development } {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -160,7 +163,9 @@ if { !$development } {
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? "" : [$pin net]}]
       }
-      if { $net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1 } {
+      if { $net in {"" NULL} } {
+        lappend floating $name
+      } elseif { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1 } {
         lappend floating $name
       } else {
         lappend missing $name
