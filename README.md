@@ -24,16 +24,19 @@ partition is in `runs/010_partition_final.png`.*
 **The partition is signed off; the block is not.** The RTL is frozen (see
 below). The partition (run 015, commit `f6c7d13`) is routed to GDS with an
 ECO stage on extracted parasitics, and its whole sign-off run ended in
-SIGNOFF PASS (28 checks passed, both modes, three corners). The top is being rebuilt from
-its hold stage (run 014: hold at both corners, merged ties, the ECO stage
-reading the routed partition's views); it has no whole sign-off run yet.
-Open items are below and in `signoff/pending`.
+SIGNOFF PASS (28 checks passed, both modes, three corners). The top (run
+014, commit `d704b75`) is routed to GDS with hold repaired at both corners
+and an ECO stage, and has had its first whole sign-off run: hold passes at
+every corner and mode, setup misses by 2.114 ns at the slow corner, and
+electrical, antenna, structure and one gate-level test miss as listed in
+`signoff/pending`. The project's own checks have run on both final layouts.
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): run 015 is the partition with its whole
 sign-off run (`signoff run --record`, figures in `runs/signoff.csv`), run
-014 the top being rebuilt, run 011 the top at commit `20d631e`. The bench figures are the sign-off
-command's bench check (commit `fbc6265`, and again in run 013).
+014 the top with its whole sign-off run, and the own checks of
+`make signoff` on those two layouts. The bench figures are the sign-off
+command's bench check (commit `fbc6265`, and again in runs 013 to 015).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -42,24 +45,24 @@ command's bench check (commit `fbc6265`, and again in run 013).
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top +1.138 ns (slow, func, extracted, partitions by their post-tree models) | sign-off run 015; run 011's final report | partition met; top not signed off |
-| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top: -0.944 ns at the slow corner at global route (divider's run flag into the staging), for the ECO stage | sign-off run 015; run 014's global-route report | partition met; top open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port | sign-off run 015 | partition met; top not run |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -2.114 ns (slow, func; 101 endpoints, register read data and bank ports); flat across both levels -2.239 ns | sign-off runs 015 / 014; `make check-flat-timing` | partition met; top open |
+| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top passed at every corner and mode; flat -0.033 ns at the fast corner (output `ptm_ready[12]`) | sign-off runs 015 / 014; `make check-flat-timing` | partition and top met at each level; flat open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 278 slew and 95 load misses at the slow corner (worst 602.5 fF against 300), from the ECO's buffers | sign-off runs 015 / 014 | partition met; top open |
 | Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
-| Utilization, partition / top | 52% / 50% | 51.85% (sign-off run 015) / 50.3% at global route (run 014) | sign-off's figure; stage report | partition met; top over |
-| Channels between partitions | 40 um at most | 20.16 um | `make check-floorplan`, run 011 | met |
-| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 015 / 011 | partition met, top not signed off |
+| Utilization, partition / top | 52% / 50% | 51.85% / 50.3% on the final layouts | sign-off run 015; `make check-utilization`, run 014 | partition met; top over |
+| Channels between partitions | 40 um at most | 20.16 um | `make check-utilization`, run 014 | met |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 015 / 014 | partition met, top see the sign-off row |
 | DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells) | sign-off run 015 | partition met; top not run |
-| Antennas | none | partition passed; top one net left after run 011's final stage | sign-off run 015; run 011 | partition met, top open |
+| Antennas | none | partition passed; top 2 nets (ratios 272 and 938 against 200) | sign-off runs 015 / 014 | partition met, top open |
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins | sign-off run 015 | partition met; the two levels added not measured |
-| Insertion delay to any sink | 6.0 ns | about 5.3 ns at the top's clk_port registers, partition pins 3.3 ns plus the partition's 1.83 ns (placement parasitics) | run 011 | open (the flat check needs the top's sign-off run) |
-| Skew within each clock and clk_il to derived clocks | 0.6 ns | gated and free registers' means aligned per tree; spread not measured flat | run 011 | open |
+| Insertion delay to any sink | 6.0 ns | 4.803 ns at most (slow, a partition's register through the top's clk_port tree) | `make check-clock-tree`, runs 014 and 015 | met |
+| Skew within each clock and clk_il to derived clocks | 0.6 ns | spread of latencies at the slow corner clk_il 2.658 ns, clk_port 1.226 ns, clk_sym 0.218 ns; clk_il to clk_port -1.241 ns, clk_port to clk_il 0.773 ns, clk_il and clk_sym within 0.542 ns | `make check-clock-tree`, runs 014 and 015 | open |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,605 logic cells | synthesis, runs 010 / 011 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `fbc6265` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
-| Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain shifts its exact length | `make scan-sim` on the placed netlists | met at placement; final netlists not run |
+| Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | `make scan-sim STAGE=final`, runs 014 and 015 | met |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
-| Gate simulation | every run passes | partition 16 of 16 | sign-off run 015 | partition met; top not run |
+| Gate simulation | every run passes | partition 16 of 16; top 15 of 16, `test=reset` fails around a scan exit (`apb_ready outside an access`, `lane_clk period 2 clk_il cycles`) | sign-off runs 015 / 014 | partition met; top open |
 | Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks; top: no whole run yet | sign-off run 015 | partition met; top open |
 
 ## What is closed and what is open
@@ -72,32 +75,48 @@ levels, constraints for both levels in both modes, placement of both levels
 with every clock met, the top's own logic within its size bar since
 `STAGING_DEPTH` went to 8, the 17 top chains stitched through the
 partitions' chains, the top's clock trunk and trees, the partition routed to
-GDS and signed off (run 015, SIGNOFF PASS), and the top routed without
-overflow or router violation (run 011).
+GDS and signed off (run 015, SIGNOFF PASS), the top routed to GDS without
+overflow or router violation with its first whole sign-off run (run 014),
+the scan chains of both final netlists shifting their exact lengths, the
+four-state and phase simulations, and the insertion delay within 6.0 ns.
 
-Open, in the order they will be worked:
-- The flow times the functional mode only, so shift-mode hold is seen
-  first at sign-off (run 013's reset removal miss, mended by a scripted ECO
-  edit in run 015). The top's shift mode will be seen the same way.
-- The top: run 014 rebuilds it from its hold stage. At global route its
-  slow-corner hold was -0.944 ns (the divider's run flag, clocked at the
-  trunk's end, into the staging registers 1.9 ns later on the tree), which
-  the hold stage's slow pass on placement estimates did not see (it found
-  one endpoint); the ECO stage repairs it on extracted parasitics. Then the
-  top's whole sign-off run and the project's flat timing, clock-tree,
-  utilization and IR scripts and the scan shift simulation on the final
-  netlists (`make signoff`).
-- The top's utilization, 50.3% at global route against 50%: the merged
-  ties saved about 39,000 um2, the hold buffers of both corners cost more.
-  Meeting it needs a larger core from the floorplan on, which redoes the
-  whole top.
+Open, in the order they will be worked (each stands in `signoff/pending`
+with its figure):
+- The top's ECO stage judged the nets that it creates on wire-load models
+  (EST-0027): its repair_design put in chains of `sg13g2_buf_1` that, once
+  routed, drive up to 602 fF and carry the worst setup path (-2.114 ns at
+  sign-off, register read data) and most of the 278 slew and 95 load
+  misses (99 before the stage, 292 after). Next: judge the new nets on
+  global-route estimates after the incremental global route, or size
+  without buffering, in a second ECO round on the routed database.
+- The flow's extraction is nominal; sign-off scales the slow corner's
+  capacitance by 1.12, which made the top's final setup -2.114 ns at
+  sign-off against -1.507 ns in the flow's report. The flow's slow corner
+  needs the same scaling.
+- The top's clock tree: latency spreads of 2.658 ns (clk_il) and 1.226 ns
+  (clk_port) at the slow corner, and clk_il to clk_port skew of -1.241 ns,
+  against 0.6 ns. The divider's run flag and counter sit at the trunk's
+  end, 1.9 ns ahead of the leaves; the register file's read data and the
+  partitions' trees are the other ends of the spread.
+- `test=reset` at the gate level (sign-off's gatesim, top): errors around a
+  scan exit, `apb_ready outside an access` and `lane_clk period 2 clk_il
+  cycles`; the RTL run passes. Cause not yet found.
+- Two antenna nets at the top (ratios 272 and 938), one of them the same
+  net as in run 011, which one round of repair after routing did not mend.
+- Structure at the top: two constant read-data bits and five unread inputs
+  (APB enable and write-data bits 28 to 31) are now listed under
+  `[[allow]]` with their reasons; not yet rerun.
+- The top's utilization, 50.3% against 50%: the merged ties saved about
+  39,000 um2, the hold buffers of two corners cost more. Meeting it needs a
+  larger core from the floorplan on, which redoes the whole top.
+- The flow times the functional mode only, so shift-mode hold is seen first
+  at sign-off (run 013's reset removal miss, mended by a scripted ECO edit
+  in run 015).
 - The partition's own final-stage report (`flow/lib/final.tcl`) does not
   read its SPEF back, so its figures are not sign-off's (run 013 read hold
   -0.406 ns where the SPEF gives +0.393 ns); the views and the top's final
   report read it.
-- Insertion delay and skew are measured only on placement parasitics at the
-  top so far; the flat check will give the figures against 6.0 and 0.6 ns.
-- Mutant survivors that no port shows (listed in the sign-off report): the
+- Mutant survivors that no port shows (listed in the sign-off reports): the
   partition's slot age bit, `il_count` without reset and the framer's early
   opening; the top's four data and three control survivors.
 - The kit's extra DRC rules are left out at both levels, as the command
