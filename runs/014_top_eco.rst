@@ -117,3 +117,96 @@ pclk          +6.845 ns   +0.410 ns
 TNS -8.947 ns.
 
 .. image:: 014_top_final.png
+
+Sign-off
+--------
+
+``signoff run -j 12 signoff/rtx_top.toml --record``, whole, both modes,
+three corners, the partition timed by run 015's views::
+
+   PASS  lock, size, design, bench, equiv, coverage, rtl, placement,
+         mutants, crossings, parasitics, corners
+   FAIL  structure    4 of 6 items passed
+         constant_output: 2 constant outputs not listed under [[allow]]
+         what = "constant_output": apb_rdata[29], apb_rdata[31]
+         unread_input: 5 unread inputs not listed under [[allow]]
+         what = "unread_input": apb_enable, apb_wdata[28], apb_wdata[29],
+         apb_wdata[30], apb_wdata[31]
+   FAIL  gatesim      15 of 16 items passed
+         final/test=reset: fails from seed1, seed2, seed3, ones: BENCH FAIL:
+         7 errors, after: ERROR 185383.300 ns: apb_ready outside an access
+   FAIL  antenna      0 of 1 items passed
+         net373 on Metal2 at u_demux.ready_seen_q[8]$_DFF_PN0_/D (ratio
+         272.01, at most 200.00), clknet_3_7_1_clk_port_regs on Metal3 at
+         clkbuf_leaf_25_clk_port_regs/A (ratio 937.55, at most 200.00)
+   FAIL  electrical   9 of 19 items passed
+         slew/func/slow_1p08V_125C: 278 pins over; worst
+         antenna_partition_821/A 4.085 ns (at most 2.507)
+         capacitance/func/slow_1p08V_125C: 95 pins over; worst
+         wire37695/X 602.5 fF (at most 300)
+   FAIL  slack        41 of 42 items passed
+         setup/func/slow_1p08V_125C: -2.114 ns (at least 0),
+         u_registers.read_field_q[2]$_DFF_PN0_/Q to
+         u_registers.reg_rdata[5]$_DFF_PN0_/D; 101 of 20423 endpoints miss,
+         by 34.45 ns in all
+
+``wire37695`` and its neighbours are ``sg13g2_buf_1`` that the ECO stage's
+repair_design created; the stage's own report counted 99 slew and load
+misses before it and 292 after. Sign-off's slow corner scales the nominal
+extraction's capacitance by 1.12 (its note: "IHP_rcx_patterns.rules is
+nominal only: max and min RC are its capacitance times 1.12 and 0.88"); the
+flow's does not, which is most of the gap between the final report's
+-1.507 ns and sign-off's -2.114 ns.
+
+The gate-level ``test=reset`` errors fall around a scan exit of the bench
+(``CLOCKS first common edge 1 clk_il edges after scan exit`` precedes the
+lane-clock error); the RTL run of the same test passes. Not diagnosed in
+this run.
+
+Own checks on the final layouts
+-------------------------------
+
+``make check-flat-timing`` (both final netlists and sign-off's SPEF, one
+corner a session), slow corner::
+
+   Launch     Capture        Setup      Hold
+   clk_il     clk_il        -2.239     0.107
+   clk_il     clk_port      -0.598     1.721
+   clk_il     clk_sym        0.524     1.859
+   clk_port   clk_il         2.907     0.808
+   clk_port   clk_port       3.780     0.082
+   clk_sym    clk_il         3.457     0.708
+   clk_sym    clk_sym       12.468     0.222
+   pclk       pclk          10.053     0.414
+   FAIL setup clk_il -> clk_il -2.239 at u_registers.reg_rdata[5]$_DFF_PN0_/D
+   FAIL setup clk_il -> clk_port -0.598 at
+        u_partition0/u_line_fifo.g_entry[7].value[58]$_DFF_P_/SCD
+
+and at the fast corner ``FAIL hold clk_port -> clk_port -0.033 at
+ptm_ready[12]``, setup +2.718 ns. The first run of the check counted the
+1782 unconnected outputs of the trees' dummy loads (``clkload*``) as loaded
+drivers without parasitics; the check now leaves out an output with no net,
+and both corners read 0 unannotated drivers.
+
+``make check-clock-tree``, slow corner::
+
+   Clock        Sinks   Latest   Spread    Limit
+   clk_il        8414    3.870    2.658    0.600
+   clk_port     18850    4.803    1.226    0.600
+   clk_sym        191    3.085    0.218    0.600
+   pclk            88    1.108    0.544    0.600
+   clk_il  -> clk_port skew -1.241 ns (u_registers.g_line[6].r_q[3] ->
+              u_partition1/r_q[13])
+   clk_port -> clk_il  skew  0.773 ns (u_ingress1.data_q[7] ->
+              u_ingress1.g_entry[25].entry_q[7])
+   clk_il  <-> clk_sym within 0.542 ns
+
+Insertion delay is 4.803 ns at most, within 6.0 ns.
+
+``make check-utilization``: partition 51.9% (target 52%), top 50.3%
+(target 50%, FAIL), channels 20.16, 19.68 and 20.16 um (limit 40).
+``make scan-sim STAGE=final``: all 4 partition and 17 top chains shift
+their exact lengths (1715 flops at most). ``make sim-fourstate`` and
+``make sim-phase`` passed. The bad-input cases of the flat timing,
+clock-tree, utilization and IR checks each failed as they must, on these
+final layouts.
