@@ -98,9 +98,14 @@ with its figure):
   against 0.6 ns. The divider's run flag and counter sit at the trunk's
   end, 1.9 ns ahead of the leaves; the register file's read data and the
   partitions' trees are the other ends of the spread.
-- `test=reset` at the gate level (sign-off's gatesim, top): errors around a
-  scan exit, `apb_ready outside an access` and `lane_clk period 2 clk_il
-  cycles`; the RTL run passes. Cause not yet found.
+- `test=reset` at the gate level (sign-off's gatesim, top): errors just
+  after a scan exit, `apb_ready outside an access` and `lane_clk period 2
+  clk_il cycles`; the RTL run passes. The divider's run-flag synchronizer
+  is on a scan chain in the final netlist (only the divider counter was kept
+  off the chains), so a shift scrambles the run flag and the divided clocks
+  restart out of phase. Its two flops must leave the chains, as the
+  counter did, which redoes the top from placement; the APB error is
+  presumed to come the same way from the pclk chain's flops.
 - Two antenna nets at the top (ratios 272 and 938), one of them the same
   net as in run 011, which one round of repair after routing did not mend.
 - Structure at the top: two constant read-data bits and five unread inputs
