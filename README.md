@@ -89,10 +89,14 @@ with its figure):
   misses (99 before the stage, 292 after). Next: judge the new nets on
   global-route estimates after the incremental global route, or size
   without buffering, in a second ECO round on the routed database.
-- The flow's extraction is nominal; sign-off scales the slow corner's
-  capacitance by 1.12, which made the top's final setup -2.114 ns at
-  sign-off against -1.507 ns in the flow's report. The flow's slow corner
-  needs the same scaling.
+- The flow's estimates are optimistic at the top: the same routed layout
+  read setup +0.017 ns on global-route estimates and -0.798 ns once
+  extracted (run 014), and sign-off scales the slow corner's extracted
+  capacitance by 1.12 on top of that (-2.114 ns at sign-off against
+  -1.507 ns in the flow's final report). The layer resistances and
+  capacitances that the flow estimates with need calibrating against the
+  extraction, and its slow corner the same scaling; both redo the top from
+  placement.
 - The top's clock tree: latency spreads of 2.658 ns (clk_il) and 1.226 ns
   (clk_port) at the slow corner, and clk_il to clk_port skew of -1.241 ns,
   against 0.6 ns. The divider's run flag and counter sit at the trunk's
