@@ -118,3 +118,22 @@ reason = "address, direction and data loaded only while idle and held through th
 scheme = "qualified"
 from   = ["u_apb.result_rdata_q", "u_apb.result_error_q"]
 reason = "read result written once per access and held while acknowledge is high; pclk loads it only after the synchronized acknowledge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The register map has no field in bits 29 and 31 of any register: both read
+# as zero in every register (interface description, register map).
+[[allow]]
+what   = "constant_output"
+names  = ["apb_rdata[29]", "apb_rdata[31]"]
+reason = "no register has a field in bits 29 and 31; they read as zero"
+
+# The slave starts an access on apb_sel and its first apb_ready comes in the
+# access phase at the earliest, so apb_enable carries no information; no
+# register field lies above bit 27, so write data bits 28 to 31 are unused.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_enable", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "apb_sel starts each access and ready comes in the access phase at the earliest; no register field above bit 27"
