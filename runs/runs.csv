@@ -12,5 +12,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 011,top-routed,rtx_top,route,0.074,0.000,0.058,0,0,1071877,50.2,20d631e
 012,partition-rebuilt,rtx_partition,final,2.583,0.000,0.039,0,0,569938,52.8,20d631e
 013,partition-eco,rtx_partition,final,4.147,0.000,-0.021,0,0,541998,51.9,c2c0972
-015,partition-signed-off,rtx_partition,final,4.147,0.000,0.048,0,0,542014,51.9,f6c7d13
 014,top-eco,rtx_top,final,-1.507,-8.947,0.075,0,0,1107366,50.3,d704b75
+015,partition-signed-off,rtx_partition,final,4.147,0.000,0.048,0,0,542014,51.9,f6c7d13
