@@ -52,7 +52,7 @@ command's bench check (commit `fbc6265`, and again in runs 013 to 015).
 | Utilization, partition / top | 52% / 50% | 51.85% / 50.3% on the final layouts | sign-off run 015; `make check-utilization`, run 014 | partition met; top over |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-utilization`, run 014 | met |
 | Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 015 / 014 | partition met, top see the sign-off row |
-| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top: running in run 014's sign-off run at this commit | sign-off runs 015 / 014 | partition met; top not yet known |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top: no verdict, its run stopped with the session | sign-off runs 015 / 014 | partition met; top not known |
 | Antennas | none | partition passed; top 2 nets (ratios 272 and 938 against 200) | sign-off runs 015 / 014 | partition met, top open |
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins; top and the two levels added (`make check-ir`) wait for the top's sign-off report | sign-off run 015 | partition met; sum not measured |
 | Insertion delay to any sink | 6.0 ns | 4.803 ns at most (slow, a partition's register through the top's clk_port tree) | `make check-clock-tree`, runs 014 and 015 | met |
@@ -63,7 +63,7 @@ command's bench check (commit `fbc6265`, and again in runs 013 to 015).
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | `make scan-sim STAGE=final`, runs 014 and 015 | met |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
 | Gate simulation | every run passes | partition 16 of 16; top 15 of 16, `test=reset` fails around a scan exit (`apb_ready outside an access`, `lane_clk period 2 clk_il cycles`) | sign-off runs 015 / 014 | partition met; top open |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros still running at this commit | sign-off runs 015 / 014 | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when the session ended (the kit's main DRC deck had run for over two hours on one core) | sign-off runs 015 / 014 | partition met; top open |
 
 ## What is closed and what is open
 
@@ -111,7 +111,13 @@ with its figure):
   counter did, which redoes the top from placement; the APB error is
   presumed to come the same way from the pclk chain's flops.
 - Two antenna nets at the top (ratios 272 and 938), one of them the same
-  net as in run 011, which one round of repair after routing did not mend.
+  net as in run 011, which one round of repair after routing did not mend
+  (it has two diodes already).
+- The top's DRC, LVS, routing, IR and macro checks have no verdict: the
+  whole run was stopped with the session while the kit's main DRC deck,
+  on one core, had run for over two hours. The next run starts them in a
+  run of their own (`--only`, own `--out`) as soon as the final layout
+  exists.
 - Structure at the top: two constant read-data bits and five unread inputs
   (APB enable and write-data bits 28 to 31) are now listed under
   `[[allow]]` with their reasons; not yet rerun.
