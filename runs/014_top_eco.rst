@@ -150,6 +150,11 @@ three corners, the partition timed by run 015's views::
          u_registers.reg_rdata[5]$_DFF_PN0_/D; 101 of 20423 endpoints miss,
          by 34.45 ns in all
 
+The run did not finish: ir, drc, lvs, routing and macros had no verdict
+when the session ended, the kit's main DRC deck having run for over two
+hours on one core. No figures were written to ``runs/signoff.csv`` for the
+top.
+
 ``wire37695`` and its neighbours are ``sg13g2_buf_1`` that the ECO stage's
 repair_design created; the stage's own report counted 99 slew and load
 misses before it and 292 after. Sign-off's slow corner scales the nominal
