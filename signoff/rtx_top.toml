@@ -8,11 +8,14 @@ design  = "design.json"
 # The routed partition's models; CI's early run points at the placed ones.
 [vars]
 partition_models = "build/rtx_partition/views"
+# The top's final stage; a layout kept from an earlier run can be judged with
+# -D top_final=FOLDER while the flow builds the next one.
+top_final = "build/rtx_top/final"
 
 [files]
 synth = "build/rtx_top/synth/rtx_top.v"
-odb   = "build/rtx_top/final/rtx_top.odb"
-gds   = "build/rtx_top/final/rtx_top.gds"
+odb   = "$top_final/rtx_top.odb"
+gds   = "$top_final/rtx_top.gds"
 
 # The kit's extra rules run on one core each and take over an hour on a die
 # of this size; a release run of a design over 10,000 cells leaves them out.
@@ -42,6 +45,15 @@ name       = ["scan_in*", "scan_out*"]
 modes      = ["func"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The run-flag synchronizer stands at the clk_il trunk's end beside the
+# divider gates that it enables, so its clock arrives about 2.2 ns before the
+# port registers' mean. In shift mode rst_n is a tester input and reaches its
+# first stage; that path's setup and hold are timed against the register's
+# own clock. In functional mode rst_n is an asynchronous reset there.
+[[timing.offset]]
+name   = ["u_clock_reset.u_run_sync.stage1*"]
+reason = "run-flag synchronizer clocked at the clock trunk's end beside the divider gates it enables; its rst_n path in shift mode is timed against its own clock"
 
 # ============================================================================
 # Macros

@@ -1135,13 +1135,19 @@ module rtx_tb;
 
   int apb_transfers;
   bit apb_ready_prev;
+  // A scan shift loads the APB slave's flops from chain 16, so its state is
+  // undefined from the shift until presetn resets it (specification, section
+  // 2.2: a reset follows every scan exit). The RTL has no chains and keeps
+  // its state.
+  bit apb_scrambled;
 
   always @(posedge pclk) begin
     if (!reset_armed) begin
       apb_ready_prev = 0;
     end else begin
-      if (presetn && apb_ready && !(apb_sel && apb_enable)) fail("apb_ready outside an access");
-      if (presetn && apb_ready && apb_ready_prev) fail("apb_ready high for two pclk cycles");
+      if (!presetn) apb_scrambled = 0;
+      if (presetn && !apb_scrambled && apb_ready && !(apb_sel && apb_enable)) fail("apb_ready outside an access");
+      if (presetn && !apb_scrambled && apb_ready && apb_ready_prev) fail("apb_ready high for two pclk cycles");
       if (!presetn && apb_ready) fail("apb_ready high during presetn");
       if (apb_ready && apb_sel && apb_enable) begin
         apb_transfers++;
@@ -1902,6 +1908,7 @@ module rtx_tb;
     #(1.0);
     scan_en   = 1'b1;
     test_mode = 1'b1;
+    apb_scrambled = 1;
     wait_il(20);
     @(negedge clk_il);
     #(1.0);
@@ -1910,7 +1917,7 @@ module rtx_tb;
     wait_il(40);
     for (int l = 0; l < LINES; l++) rx_grace_until[l] = lane_edges + 4;
     lane_mode = LANE_ALL;
-    core_reset(16, 1);
+    core_reset(16, 1, 1);
     start_traffic(16'hFFFF);
     wait_il(10500);
     for (int l = 0; l < LINES; l++) if (stream_dtus[l] < 1) fail($sformatf("line %0d: no DTU after scan exit and rst_n", l));
