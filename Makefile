@@ -269,7 +269,7 @@ ci:
 # the top's levels check reads its run), then the project's own checks of
 # what the command does not measure. Every step runs, and the closing line
 # counts them.
-SIGNOFF_STEPS := signoff-partition signoff-top check-flat-timing check-clock-tree \
+SIGNOFF_STEPS := signoff-partition signoff-top check-flat-timing check-clock-tree check-antenna-strict \
                  check-utilization check-ir scan-sim-final sim-fourstate sim-phase
 
 signoff-partition: $(P)/final/rtx_partition.odb

@@ -153,3 +153,30 @@ check-ir-case:
 	@grep -q "^FAIL rtx_top: no figure for VSS" $(CHECKS)/ir_case/no_vss.rpt || \
 	  { echo "FAIL check-ir did not find the missing VSS figure"; exit 1; }
 	@echo "PASS check-ir failed on VDD over the limit and on the missing VSS figure"
+
+# ============================================================================
+# Antennas across the partitions' edges
+# ============================================================================
+# The kit's antenna deck without its diode credit, on the top's GDS (see
+# flow/check/antenna_strict.py). The KLayout run takes over half an hour.
+ANTENNA_GDS     ?= $(BUILD)/rtx_top/final/rtx_top.gds
+ANTENNA_TIMEOUT ?= 10800
+# the Python that has the klayout module, for the case's generator
+PYTHON_EXE      ?= python3
+
+check-antenna-strict:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_PYTHON) flow/check/antenna_strict.py --gds $(ANTENNA_GDS) --top rtx_top \
+	  --out $(CHECKS)/antenna_strict --timeout $(ANTENNA_TIMEOUT) > $(CHECKS)/antenna_strict.rpt; \
+	  status=$$?; cat $(CHECKS)/antenna_strict.rpt; exit $$status
+
+# Bad input: one gate on a 200 um Metal1 wire, written by its generator
+check-antenna-strict-case:
+	@mkdir -p $(CHECKS)/antenna_case
+	@$(PYTHON_EXE) tests/cases/antenna_long_wire.py $(CHECKS)/antenna_case/antenna_case.gds
+	@if $(CHECK_PYTHON) flow/check/antenna_strict.py --gds $(CHECKS)/antenna_case/antenna_case.gds \
+	  --top antenna_case --out $(CHECKS)/antenna_case --timeout 600 > $(CHECKS)/antenna_case/report.txt; then \
+	  echo "FAIL check-antenna-strict passed a gate on a 200 um Metal1 wire"; exit 1; fi
+	@grep -q "^  Ant.b_Metal1 " $(CHECKS)/antenna_case/report.txt || \
+	  { cat $(CHECKS)/antenna_case/report.txt; echo "FAIL check-antenna-strict did not find Ant.b on Metal1"; exit 1; }
+	@echo "PASS check-antenna-strict failed on the gate on a 200 um Metal1 wire"

@@ -189,7 +189,8 @@ foreach inst [$scan_block getInsts] {
   if { ![is_scan_flop $inst] } {
     continue
   }
-  if { [string match {u_clock_reset.count*} [$inst getName]] } {
+  if { [string match {u_clock_reset.count*} [$inst getName]]
+       || [string match {u_clock_reset.u_run_sync.stage*} [$inst getName]] } {
     lappend divider_flops $inst
     continue
   }
@@ -199,7 +200,10 @@ foreach inst [$scan_block getInsts] {
   }
   lappend domain_flops($root) $inst
 }
-if { [llength $divider_flops] != 2 } {
+# The counter's two flops and the run flag's synchronizer, whose value must
+# survive a shift so that the divided clocks restart in phase after a scan
+# exit (specification, section 2.2).
+if { [llength $divider_flops] != 4 } {
   scan_fail "found [llength $divider_flops] divider flops"
 }
 
@@ -443,8 +447,8 @@ for { set chain 0 } { $chain < 17 } { incr chain } {
 # ----------------------------------------------------------------------------
 # Divider
 # ----------------------------------------------------------------------------
-# The divider counter stays off every chain, so its scan enable and scan
-# input are tied low by a cell of its own beside it.
+# The divider counter and run flag stay off every chain, so their scan
+# enables and scan inputs are tied low by a cell of their own beside them.
 set divider_tie [odb::dbInst_create $scan_block $scan_tie divider_scan_tie]
 lassign [inst_center [lindex $divider_flops 0]] x y
 place_near $divider_tie $x $y

@@ -41,8 +41,11 @@ set sdc_func   [file join $flow_root constraints ${design}_func.sdc]
 # Floorplan
 # ----------------------------------------------------------------------------
 # Core area is (partitions + banks + growth x cells) / utilization on a 2:1
-# outline, widened where the row of partitions needs more.
-set utilization   0.50
+# outline, widened where the row of partitions needs more. The outline is
+# sized at 49% against the target of 50%: run 014's final layout measured
+# 50.3% when sized at 50%, since its tap, antenna, tree and two corners'
+# hold cells came to more than the growth allowance.
+set utilization   0.49
 set growth        1.20
 set aspect        0.5
 set die_margin_sites 16
