@@ -191,12 +191,23 @@ proc upsize_clock_drivers { limit } {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] $slew
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if { [dict exists $drivers $name] && [lindex [dict get $drivers $name] 0] >= $slew } {
+        continue
+      }
+      # The database instance is taken from the timer's, since a name with
+      # brackets is escaped in the timer and not in the database.
+      dict set drivers $name [list $slew [sta::sta_to_db_inst $cell]]
     }
   }
   set swapped 0
-  dict for {name slew} $drivers {
-    set inst [[ord::get_db_block] findInst $name]
+  dict for {name entry} $drivers {
+    lassign $entry slew inst
+    if { $inst eq "NULL" || $inst eq "" } {
+      puts "eco: clock driver $name has no database instance, left as it is"
+      continue
+    }
     set master [[$inst getMaster] getName]
     if { ![dict exists $stronger $master] } {
       puts "eco: clock driver $name ($master) drives [format %.3f $slew] ns, not a buffer to upsize"
