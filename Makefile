@@ -177,7 +177,9 @@ $(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/cts/rtx_top.odb
 $(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
 # The top's repairs on extracted parasitics read the routed partition's views.
 $(eval $(call openroad_stage,rtx_top,eco,route,$(T)/route/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
-$(eval $(call openroad_stage,rtx_top,final,eco,$(T)/eco/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Sizing and pin swaps only, on the extraction of the ECO stage's routed layout
+$(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,resize,$(T)/resize/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
@@ -187,6 +189,7 @@ rtx_top-cts:       $(T)/cts/rtx_top.odb
 rtx_top-hold:      $(T)/hold/rtx_top.odb
 rtx_top-route:     $(T)/route/rtx_top.odb
 rtx_top-eco:       $(T)/eco/rtx_top.odb
+rtx_top-resize:    $(T)/resize/rtx_top.odb
 rtx_top-final:     $(T)/final/rtx_top.odb
 top:               rtx_top-final
 
@@ -321,6 +324,6 @@ clean-partition:
 
 clean-top:
 	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/cts $(T)/hold $(T)/global_route \
-	  $(T)/route $(T)/final $(T)/check_*
+	  $(T)/route $(T)/eco $(T)/resize $(T)/final $(T)/check_*
 
 FORCE:

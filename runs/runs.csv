@@ -14,3 +14,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 013,partition-eco,rtx_partition,final,4.147,0.000,-0.021,0,0,541998,51.9,c2c0972
 014,top-eco,rtx_top,final,-1.507,-8.947,0.075,0,0,1107366,50.3,d704b75
 015,partition-signed-off,rtx_partition,final,4.147,0.000,0.048,0,0,542014,51.9,f6c7d13
+016,partition-rebuilt,rtx_partition,final,4.147,0.000,0.048,0,0,542014,51.9,0a00e91
+016,top-rebuilt-eco,rtx_top,eco,-1.193,-1.831,0.021,0,0,1116076,49.3,805fb44

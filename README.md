@@ -22,21 +22,28 @@ partition is in `runs/010_partition_final.png`.*
 ## Status
 
 **The partition is signed off; the block is not.** The RTL is frozen (see
-below). The partition (run 015, commit `f6c7d13`) is routed to GDS with an
-ECO stage on extracted parasitics, and its whole sign-off run ended in
-SIGNOFF PASS (28 checks passed, both modes, three corners). The top (run
-014, commit `d704b75`) is routed to GDS with hold repaired at both corners
-and an ECO stage, and has had its first whole sign-off run: hold passes at
-every corner and mode, setup misses by 2.114 ns at the slow corner, and
-electrical, antenna, structure and one gate-level test miss as listed in
-`signoff/pending`. The project's own checks have run on both final layouts.
+below). The partition (run 015, commit `f6c7d13`, rebuilt unchanged in run
+016) is routed to GDS with an ECO stage on extracted parasitics, and its
+whole sign-off run ended in SIGNOFF PASS (28 checks passed, both modes,
+three corners), with the same figures in both runs. The top was rebuilt
+from synthesis in run 016 (commits `0a00e91` and `805fb44`): the run flag
+off the scan chains, a 2% larger core, and an ECO stage of its own on
+extraction scaled as sign-off scales it. Judged by sign-off's timing checks
+on that ECO stage's database, 6 endpoints miss setup (-1.193 ns, the
+register read multiplexer and the bank commands) against run 014's 101
+(-2.114 ns), 10 pins miss slew and 2 load (run 014: 278 and 95), 2 clock
+pins miss the clock slew limit, and hold passes at every corner and mode.
+The top's whole sign-off run on run 016's final layout had not ended when
+the session closed; what it showed is in `runs/016_top_rebuilt.rst`.
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`): run 015 is the partition with its whole
-sign-off run (`signoff run --record`, figures in `runs/signoff.csv`), run
-014 the top with its whole sign-off run, and the own checks of
-`make signoff` on those two layouts. The bench figures are the sign-off
-command's bench check (commit `fbc6265`, and again in runs 013 to 015).
+one record per run in `runs/`): runs 015 and 016 are the partition with its
+whole sign-off run (`signoff run --record`, figures in `runs/signoff.csv`),
+run 014 the top's last whole sign-off run, run 016 the rebuilt top with
+sign-off's timing checks on its ECO database, and the own checks of
+`make signoff` on the layouts named in each row. The bench figures are the
+sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
+016).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,15 +52,15 @@ command's bench check (commit `fbc6265`, and again in runs 013 to 015).
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -2.114 ns (slow, func; 101 endpoints, register read data and bank ports); flat across both levels -2.239 ns | sign-off runs 015 / 014; `make check-flat-timing` | partition met; top open |
-| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top passed at every corner and mode; flat -0.033 ns at the fast corner (output `ptm_ready[12]`) | sign-off runs 015 / 014; `make check-flat-timing` | partition and top met at each level; flat open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 278 slew and 95 load misses at the slow corner (worst 602.5 fF against 300), from the ECO's buffers | sign-off runs 015 / 014 | partition met; top open |
-| Outline | 2:1, partitions in a row along the north | 7535 x 3769 um core | run 011 | met |
-| Utilization, partition / top | 52% / 50% | 51.85% / 50.3% on the final layouts | sign-off run 015; `make check-utilization`, run 014 | partition met; top over |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -1.193 ns (slow, func; 6 endpoints, register read data and bank commands) on run 016's ECO database, -2.114 ns (101 endpoints) on run 014's final layout; flat across both levels -2.239 ns (run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition met; top open |
+| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top +0.021 ns (func, fast) on run 016's ECO database, passed at every corner and mode in run 014; flat -0.033 ns at the fast corner (output `ptm_ready[12]`, run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition and top met at each level; flat open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 10 slew and 2 load misses at the slow corner on run 016's ECO database (worst 3.088 ns against 2.507, 308.1 fF against 300); run 014: 278 and 95 | sign-off runs 015 / 016 (`--only`) | partition met; top open |
+| Outline | 2:1, partitions in a row along the north | 7610.88 x 3806.46 um core | run 016 | met |
+| Utilization, partition / top | 52% / 50% | 51.85% on the final layout / 49.3% on run 016's ECO database (run 014's final layout: 50.3%) | sign-off run 015; `flow/check/utilization.tcl`, run 016 | partition met; top met at the ECO stage, final layout not yet measured |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-utilization`, run 014 | met |
-| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing; partition passed sign-off's routing check | runs 015 / 014 | partition met, top see the sign-off row |
-| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top: no verdict, its run stopped with the session | sign-off runs 015 / 014 | partition met; top not known |
-| Antennas | none | partition passed; top 2 nets (ratios 272 and 938 against 200) | sign-off runs 015 / 014 | partition met, top open |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing and after the ECO's routing; partition passed sign-off's routing check | runs 015 and 016 / 016 | partition met, top see the sign-off row |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top: no verdict yet (run 014's run was stopped with the session, run 016's final layout came at its end) | sign-off runs 015 and 016 / none | partition met; top not known |
+| Antennas | none | partition passed; top 2 nets in run 014 (ratios 272 and 938 against 200); run 016: 138 nets after the ECO's routing, then three rounds of repair in the final stage | sign-off runs 015 and 016 / 014 | partition met, top open |
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins; top and the two levels added (`make check-ir`) wait for the top's sign-off report | sign-off run 015 | partition met; sum not measured |
 | Insertion delay to any sink | 6.0 ns | 4.803 ns at most (slow, a partition's register through the top's clk_port tree) | `make check-clock-tree`, runs 014 and 015 | met |
 | Skew within each clock and clk_il to derived clocks | 0.6 ns | spread of latencies at the slow corner clk_il 2.658 ns, clk_port 1.226 ns, clk_sym 0.218 ns; clk_il to clk_port -1.241 ns, clk_port to clk_il 0.773 ns, clk_il and clk_sym within 0.542 ns | `make check-clock-tree`, runs 014 and 015 | open |
@@ -62,8 +69,8 @@ command's bench check (commit `fbc6265`, and again in runs 013 to 015).
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | `make scan-sim STAGE=final`, runs 014 and 015 | met |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
-| Gate simulation | every run passes | partition 16 of 16; top 15 of 16, `test=reset` fails around a scan exit (`apb_ready outside an access`, `lane_clk period 2 clk_il cycles`) | sign-off runs 015 / 014 | partition met; top open |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when the session ended (the kit's main DRC deck had run for over two hours on one core) | sign-off runs 015 / 014 | partition met; top open |
+| Gate simulation | every run passes | partition 16 of 16; top 15 of 16 in run 014, `test=reset` failed around a scan exit with the run flag on a chain; run 016 takes it off the chains, not yet simulated | sign-off runs 015 and 016 / 014 | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in runs 015 and 016; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when that run was stopped; run 016's top: only slack, electrical and clocks, on the ECO database | sign-off runs 015, 016 / 014, 016 | partition met; top open |
 
 ## What is closed and what is open
 
@@ -75,55 +82,43 @@ levels, constraints for both levels in both modes, placement of both levels
 with every clock met, the top's own logic within its size bar since
 `STAGING_DEPTH` went to 8, the 17 top chains stitched through the
 partitions' chains, the top's clock trunk and trees, the partition routed to
-GDS and signed off (run 015, SIGNOFF PASS), the top routed to GDS without
-overflow or router violation with its first whole sign-off run (run 014),
+GDS and signed off (runs 015 and 016, SIGNOFF PASS), the top routed to GDS
+without overflow or router violation (runs 014 and 016) with a first
+sign-off run that was stopped before five checks gave a verdict (run 014),
 the scan chains of both final netlists shifting their exact lengths, the
 four-state and phase simulations, and the insertion delay within 6.0 ns.
 
 Open, in the order they will be worked (each stands in `signoff/pending`
 with its figure):
-- The top's ECO stage judged the nets that it creates on wire-load models
-  (EST-0027): its repair_design put in chains of `sg13g2_buf_1` that, once
-  routed, drive up to 602 fF and carry the worst setup path (-2.114 ns at
-  sign-off, register read data) and most of the 278 slew and 95 load
-  misses (99 before the stage, 292 after). Next: judge the new nets on
-  global-route estimates after the incremental global route, or size
-  without buffering, in a second ECO round on the routed database.
-- The flow's estimates are optimistic at the top: the same routed layout
-  read setup +0.017 ns on global-route estimates and -0.798 ns once
-  extracted (run 014), and sign-off scales the slow corner's extracted
-  capacitance by 1.12 on top of that (-2.114 ns at sign-off against
-  -1.507 ns in the flow's final report). The layer resistances and
-  capacitances that the flow estimates with need calibrating against the
-  extraction, and its slow corner the same scaling; both redo the top from
-  placement.
+- The top's whole sign-off run on run 016's final layout, with the own
+  checks of `make signoff` after it (flat timing, clock tree, utilization,
+  IR sum, scan shift, strict antennas). No whole top run has ended yet: run
+  014's was stopped while the kit's main DRC deck, on one core, had run for
+  over two hours.
+- Setup at the top: 6 endpoints, -1.193 ns on run 016's ECO database
+  (`u_registers.read_field_q[0]` to `reg_rdata[2]`, and the bank ports'
+  command registers). The ECO stage judged the nets it changed on
+  placement estimates, 0.63 ns too hopeful once routed. Next: a second,
+  size-only ECO stage on the routed database's extraction, routed and
+  extracted again; in a trial session (not routed) it read -0.193 ns.
+- Slew and load at the top: 10 and 2 pins on run 016's ECO database (worst
+  3.088 ns at a partition input's antenna cell, 308.1 fF), and 2 clock
+  pins over 150 ps at the typical corner behind an `sg13g2_buf_16` leaf
+  driver, whose net needs splitting.
 - The top's clock tree: latency spreads of 2.658 ns (clk_il) and 1.226 ns
-  (clk_port) at the slow corner, and clk_il to clk_port skew of -1.241 ns,
-  against 0.6 ns. The divider's run flag and counter sit at the trunk's
-  end, 1.9 ns ahead of the leaves; the register file's read data and the
-  partitions' trees are the other ends of the spread.
-- `test=reset` at the gate level (sign-off's gatesim, top): errors just
-  after a scan exit, `apb_ready outside an access` and `lane_clk period 2
-  clk_il cycles`; the RTL run passes. The divider's run-flag synchronizer
-  is on a scan chain in the final netlist (only the divider counter was kept
-  off the chains), so a shift scrambles the run flag and the divided clocks
-  restart out of phase. Its two flops must leave the chains, as the
-  counter did, which redoes the top from placement; the APB error is
-  presumed to come the same way from the pclk chain's flops.
-- Two antenna nets at the top (ratios 272 and 938), one of them the same
-  net as in run 011, which one round of repair after routing did not mend
-  (it has two diodes already).
-- The top's DRC, LVS, routing, IR and macro checks have no verdict: the
-  whole run was stopped with the session while the kit's main DRC deck,
-  on one core, had run for over two hours. The next run starts them in a
-  run of their own (`--only`, own `--out`) as soon as the final layout
-  exists.
+  (clk_port) at the slow corner in run 014, and clk_il to clk_port skew of
+  -1.241 ns, against 0.6 ns. Run 016's tree has the same structure: the
+  divider's counter and run flag sit at the trunk's end (1.77 ns against
+  the leaves' 4.3 to 4.8 ns), the SRAM clocks come at 3.7 ns, and the four
+  partitions' clock pins are reached between 3.74 and 4.55 ns.
+- `test=reset` at the gate level: run 014 failed after a scan exit with the
+  run flag on a chain; run 016 takes it off, and gatesim has not yet run on
+  it.
+- Antennas at the top: run 014 left 2 nets; run 016's final stage has three
+  rounds of repair for the 138 nets after its ECO routing.
 - Structure at the top: two constant read-data bits and five unread inputs
-  (APB enable and write-data bits 28 to 31) are now listed under
-  `[[allow]]` with their reasons; not yet rerun.
-- The top's utilization, 50.3% against 50%: the merged ties saved about
-  39,000 um2, the hold buffers of two corners cost more. Meeting it needs a
-  larger core from the floorplan on, which redoes the whole top.
+  (APB enable and write-data bits 28 to 31) are listed under `[[allow]]`
+  with their reasons; the check passed on run 014's layout with them.
 - The flow times the functional mode only, so shift-mode hold is seen first
   at sign-off (run 013's reset removal miss, mended by a scripted ECO edit
   in run 015).
@@ -175,8 +170,10 @@ extracted parasitics and routes what changed, fill, layout stream, the
 partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
-drop of both levels added, the scan shift simulation on the final
-netlists, and the four-state and phase simulations; it ends with
+drop of both levels added, the kit's antenna deck without its diode
+credit on the top's GDS (`flow/check/antenna_strict.py`, not yet run on a
+top layout; its bad case fails as it must), the scan shift simulation on
+the final netlists, and the four-state and phase simulations; it ends with
 `N passed, N failed`. Every stage is redone when the content of its inputs
 changes (`THREADS` is part of that content and is pinned at 8). Other
 targets: `make partition`, `make top`, `make views`, `make model` (the
