@@ -156,3 +156,14 @@ again, so its -0.193 ns is an estimate on the old wires. It is the next
 step: a second ECO stage of sizing and pin swaps only on the routed
 layout's extraction, then incremental routing and extraction, before the
 final stage.
+
+Final stage and sign-off
+------------------------
+
+The final stage started on the ECO database (138 nets over the antenna rule
+after the ECO's routing; its first repair round's detailed route went from
+3436 to 953 violations) and was stopped in that round, once the size-only
+stage had been written: the final stage now opens that stage's database,
+so a final layout of the ECO database would have been replaced before its
+sign-off. No whole top sign-off run, no gate-level simulation of the new
+chains and none of the own checks of ``make signoff`` ran on run 016's top.

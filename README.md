@@ -33,8 +33,9 @@ on that ECO stage's database, 6 endpoints miss setup (-1.193 ns, the
 register read multiplexer and the bank commands) against run 014's 101
 (-2.114 ns), 10 pins miss slew and 2 load (run 014: 278 and 95), 2 clock
 pins miss the clock slew limit, and hold passes at every corner and mode.
-The top's whole sign-off run on run 016's final layout had not ended when
-the session closed; what it showed is in `runs/016_top_rebuilt.rst`.
+The top's final stage now follows a size-only stage on the routed
+extraction (`flow/rtx_top/resize.tcl`); no final layout of run 016 was
+kept and no whole top sign-off run has ended yet (`runs/016_top_rebuilt.rst`).
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): runs 015 and 016 are the partition with its
@@ -90,17 +91,18 @@ four-state and phase simulations, and the insertion delay within 6.0 ns.
 
 Open, in the order they will be worked (each stands in `signoff/pending`
 with its figure):
-- The top's whole sign-off run on run 016's final layout, with the own
-  checks of `make signoff` after it (flat timing, clock tree, utilization,
+- The top's final layout after the size-only stage, its whole sign-off
+  run, and the own checks of `make signoff` after it (flat timing, clock tree, utilization,
   IR sum, scan shift, strict antennas). No whole top run has ended yet: run
   014's was stopped while the kit's main DRC deck, on one core, had run for
   over two hours.
 - Setup at the top: 6 endpoints, -1.193 ns on run 016's ECO database
   (`u_registers.read_field_q[0]` to `reg_rdata[2]`, and the bank ports'
   command registers). The ECO stage judged the nets it changed on
-  placement estimates, 0.63 ns too hopeful once routed. Next: a second,
-  size-only ECO stage on the routed database's extraction, routed and
-  extracted again; in a trial session (not routed) it read -0.193 ns.
+  placement estimates, 0.63 ns too hopeful once routed. The size-only
+  stage after it (`flow/rtx_top/resize.tcl`) sizes on the routed
+  extraction and routes what it changed; in a trial session (not routed)
+  the same sizing read -0.193 ns, and the stage has not yet run to its end.
 - Slew and load at the top: 10 and 2 pins on run 016's ECO database (worst
   3.088 ns at a partition input's antenna cell, 308.1 fF), and 2 clock
   pins over 150 ps at the typical corner behind an `sg13g2_buf_16` leaf
@@ -166,7 +168,8 @@ empty build folder, on a machine routing the top alongside.
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold at each corner alone at the top,
 routing with antennas, an ECO stage that repairs the routed layout on its
-extracted parasitics and routes what changed, fill, layout stream, the
+extracted parasitics and routes what changed, at the top a second stage
+that only sizes cells and swaps pins on the new extraction, fill, layout stream, the
 partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
