@@ -157,13 +157,62 @@ step: a second ECO stage of sizing and pin swaps only on the routed
 layout's extraction, then incremental routing and extraction, before the
 final stage.
 
+Size-only stage
+---------------
+
+``flow/rtx_top/resize.tcl`` then ran through ``make rtx_top-resize`` on the
+ECO database (``build/rtx_top/resize/summary.txt``; slow and fast SPEF
+scaled as sign-off scales them)::
+
+   before: setup -1.280 ns, hold -0.226 ns
+   [INFO RSZ-0051] Resized 53 instances: 53 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 24 instances.
+   sized: setup -0.193 ns, hold -0.226 ns
+   eco: 80 instances added, resized or moved
+   nets routed again: 155
+   [INFO DRT-0199]   Number of violations = 1732. ... 894 ... 878 ... 4 ... 1 ... 1 ... 0
+   after: setup -0.181 ns, hold -0.225 ns
+
+The estimate before routing held within 0.012 ns once routed and
+extracted. Three endpoints still miss in the flow's report::
+
+   u_interleaver.u_scheduler.granted_q[38] -> u_port0.command_data[7]   -0.181
+   u_registers.read_field_q[1]             -> reg_rdata[2]              -0.172
+   u_interleaver.u_scheduler.granted_q[46] -> u_port0.command_data[0]   -0.064
+
+The hold figure is the flow's, with both corners loaded, where the divided
+clocks take the slow corner's latency to their dividers (the worst is a
+partition's ``scan_in`` pin); sign-off times each corner alone. 138 nets
+break the antenna rule before the final stage's repair rounds.
+
+.. image:: 016_top_resize.png
+
+Sign-off's timing checks on the size-only stage's database, ``signoff run
+-j 12 signoff/rtx_top.toml --only slack,electrical,clocks --out
+build/signoff_resize016 -D top_final=build/rtx_top/resize`` (no fill, no
+last antenna diodes; no sign-off)::
+
+   OPEN  slack        41 of 42 items passed
+         setup/func/slow_1p08V_125C: -0.080464 ns (at least 0),
+         u_registers.read_field_q[1]$_DFF_PN0_/Q to
+         u_registers.reg_rdata[2]$_DFF_PN0_/D; 2 of 20421 endpoints miss,
+         by 0.147 ns in all
+   OPEN  electrical   15 of 19 items passed
+         slew: 10 pins over; worst antenna_partition_827/A 3.073 ns (at most 2.507)
+         capacitance: 2 pins over; worst place23807/X 308.1 fF (at most 300)
+   OPEN  clocks       20 of 22 items passed
+         slew/typ_1p20V_25C: 239.61 ps (at most 150), 2 of 9075 pins over
+   figures: period_ns=8.695 setup_slack_ns=-0.080464 hold_slack_ns=0.02241
+
+Setup across the two stages: -1.193 ns on 6 endpoints (ECO database) to
+-0.080 ns on 2 (size-only database), at sign-off; hold +0.021 and +0.022 ns.
+
 Final stage and sign-off
 ------------------------
 
-The final stage started on the ECO database (138 nets over the antenna rule
-after the ECO's routing; its first repair round's detailed route went from
-3436 to 953 violations) and was stopped in that round, once the size-only
-stage had been written: the final stage now opens that stage's database,
-so a final layout of the ECO database would have been replaced before its
-sign-off. No whole top sign-off run, no gate-level simulation of the new
+The final stage had started on the ECO database (138 nets over the antenna
+rule after the ECO's routing; its first repair round's detailed route went
+from 3436 to 953 violations) and was stopped in that round once the
+size-only stage was written, since the final stage now opens that stage's
+database. No whole top sign-off run, no gate-level simulation of the new
 chains and none of the own checks of ``make signoff`` ran on run 016's top.

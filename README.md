@@ -28,20 +28,21 @@ whole sign-off run ended in SIGNOFF PASS (28 checks passed, both modes,
 three corners), with the same figures in both runs. The top was rebuilt
 from synthesis in run 016 (commits `0a00e91` and `805fb44`): the run flag
 off the scan chains, a 2% larger core, and an ECO stage of its own on
-extraction scaled as sign-off scales it. Judged by sign-off's timing checks
-on that ECO stage's database, 6 endpoints miss setup (-1.193 ns, the
-register read multiplexer and the bank commands) against run 014's 101
-(-2.114 ns), 10 pins miss slew and 2 load (run 014: 278 and 95), 2 clock
-pins miss the clock slew limit, and hold passes at every corner and mode.
-The top's final stage now follows a size-only stage on the routed
-extraction (`flow/rtx_top/resize.tcl`); no final layout of run 016 was
-kept and no whole top sign-off run has ended yet (`runs/016_top_rebuilt.rst`).
+extraction scaled as sign-off scales it, followed by a stage that only
+sizes cells and swaps pins on the routed extraction (`flow/rtx_top/resize.tcl`).
+Judged by sign-off's timing checks on that stage's database, 2 endpoints
+miss setup (-0.080 ns, the register read multiplexer) against run 014's
+101 (-2.114 ns), 10 pins miss slew and 2 load (run 014: 278 and 95), 2
+clock pins miss the clock slew limit, and hold passes at every corner and
+mode (+0.022 ns). The final stage (fill, antenna rounds, stream) has not
+yet run on it, so no whole top sign-off run has ended yet
+(`runs/016_top_rebuilt.rst`).
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): runs 015 and 016 are the partition with its
 whole sign-off run (`signoff run --record`, figures in `runs/signoff.csv`),
 run 014 the top's last whole sign-off run, run 016 the rebuilt top with
-sign-off's timing checks on its ECO database, and the own checks of
+sign-off's timing checks on its ECO and size-only stage databases, and the own checks of
 `make signoff` on the layouts named in each row. The bench figures are the
 sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
 016).
@@ -53,9 +54,9 @@ sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -1.193 ns (slow, func; 6 endpoints, register read data and bank commands) on run 016's ECO database, -2.114 ns (101 endpoints) on run 014's final layout; flat across both levels -2.239 ns (run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition met; top open |
-| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top +0.021 ns (func, fast) on run 016's ECO database, passed at every corner and mode in run 014; flat -0.033 ns at the fast corner (output `ptm_ready[12]`, run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition and top met at each level; flat open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 10 slew and 2 load misses at the slow corner on run 016's ECO database (worst 3.088 ns against 2.507, 308.1 fF against 300); run 014: 278 and 95 | sign-off runs 015 / 016 (`--only`) | partition met; top open |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -0.080 ns (slow, func; 2 endpoints, register read data) on run 016's size-only stage database, -1.193 ns (6 endpoints) on its ECO database, -2.114 ns (101 endpoints) on run 014's final layout; flat across both levels -2.239 ns (run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition met; top open |
+| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top +0.022 ns (func, fast) on run 016's size-only stage database, passed at every corner and mode in run 014; flat -0.033 ns at the fast corner (output `ptm_ready[12]`, run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition and top met at each level; flat open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 10 slew and 2 load misses at the slow corner on run 016's size-only stage database (worst 3.073 ns against 2.507, 308.1 fF against 300); run 014: 278 and 95 | sign-off runs 015 / 016 (`--only`) | partition met; top open |
 | Outline | 2:1, partitions in a row along the north | 7610.88 x 3806.46 um core | run 016 | met |
 | Utilization, partition / top | 52% / 50% | 51.85% on the final layout / 49.3% on run 016's ECO database (run 014's final layout: 50.3%) | sign-off run 015; `flow/check/utilization.tcl`, run 016 | partition met; top met at the ECO stage, final layout not yet measured |
 | Channels between partitions | 40 um at most | 20.16 um | `make check-utilization`, run 014 | met |
@@ -71,7 +72,7 @@ sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
 | Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | `make scan-sim STAGE=final`, runs 014 and 015 | met |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
 | Gate simulation | every run passes | partition 16 of 16; top 15 of 16 in run 014, `test=reset` failed around a scan exit with the run flag on a chain; run 016 takes it off the chains, not yet simulated | sign-off runs 015 and 016 / 014 | partition met; top open |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in runs 015 and 016; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when that run was stopped; run 016's top: only slack, electrical and clocks, on the ECO database | sign-off runs 015, 016 / 014, 016 | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in runs 015 and 016; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when that run was stopped; run 016's top: only slack, electrical and clocks, on the ECO and size-only stage databases | sign-off runs 015, 016 / 014, 016 | partition met; top open |
 
 ## What is closed and what is open
 
@@ -91,20 +92,20 @@ four-state and phase simulations, and the insertion delay within 6.0 ns.
 
 Open, in the order they will be worked (each stands in `signoff/pending`
 with its figure):
-- The top's final layout after the size-only stage, its whole sign-off
-  run, and the own checks of `make signoff` after it (flat timing, clock tree, utilization,
+- The top's final layout after the size-only stage (fill, three antenna
+  rounds, stream), its whole sign-off run, and the own checks of
+  `make signoff` after it (flat timing, clock tree, utilization,
   IR sum, scan shift, strict antennas). No whole top run has ended yet: run
   014's was stopped while the kit's main DRC deck, on one core, had run for
   over two hours.
-- Setup at the top: 6 endpoints, -1.193 ns on run 016's ECO database
-  (`u_registers.read_field_q[0]` to `reg_rdata[2]`, and the bank ports'
-  command registers). The ECO stage judged the nets it changed on
-  placement estimates, 0.63 ns too hopeful once routed. The size-only
-  stage after it (`flow/rtx_top/resize.tcl`) sizes on the routed
-  extraction and routes what it changed; in a trial session (not routed)
-  the same sizing read -0.193 ns, and the stage has not yet run to its end.
-- Slew and load at the top: 10 and 2 pins on run 016's ECO database (worst
-  3.088 ns at a partition input's antenna cell, 308.1 fF), and 2 clock
+- Setup at the top: 2 endpoints, -0.080 ns at sign-off on run 016's
+  size-only stage database (`u_registers.read_field_q[1]` to
+  `reg_rdata[2]`); the ECO database before it read -1.193 ns on 6, as the
+  ECO stage judged the nets it changed on placement estimates, 0.63 ns too
+  hopeful once routed. The register read data's useful skew (three
+  buffers) may take one more stage, or the size-only stage another pass.
+- Slew and load at the top: 10 and 2 pins on run 016's size-only stage
+  database (worst 3.073 ns at a partition input's antenna cell, 308.1 fF), and 2 clock
   pins over 150 ps at the typical corner behind an `sg13g2_buf_16` leaf
   driver, whose net needs splitting.
 - The top's clock tree: latency spreads of 2.658 ns (clk_il) and 1.226 ns
@@ -161,9 +162,10 @@ placement with its own flow check, `signoff run --early` at both levels (the
 top against the partition's placed models), `make check-floorplan` and the
 scan shift simulation of all 4 + 17 chains on the placed netlists
 (`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
-it with `THREADS=6`. At commit `5412a49` it ended with `11 passed, 0
-failed` in about 27 minutes, from a fresh clone with an empty HOME and an
-empty build folder, on a machine routing the top alongside.
+it with `THREADS=6`. At commit `5fd531b` it ended with `11 passed, 0
+failed` in about 33 minutes, from a fresh clone with an empty HOME and an
+empty build folder, on a machine routing the top alongside; later commits
+changed only the README, the run record and the pending list.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold at each corner alone at the top,
