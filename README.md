@@ -41,7 +41,7 @@ yet run on it, so no whole top sign-off run has ended yet
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): runs 015 and 016 are the partition with its
 whole sign-off run (`signoff run --record`, figures in `runs/signoff.csv`),
-run 014 the top's last whole sign-off run, run 016 the rebuilt top with
+run 014 the top's last sign-off run of every check (stopped before five gave a verdict), run 016 the rebuilt top with
 sign-off's timing checks on its ECO and size-only stage databases, and the own checks of
 `make signoff` on the layouts named in each row. The bench figures are the
 sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
