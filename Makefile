@@ -179,7 +179,10 @@ $(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAI
 $(eval $(call openroad_stage,rtx_top,eco,route,$(T)/route/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
 # Sizing and pin swaps only, on the extraction of the ECO stage's routed layout
 $(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
-$(eval $(call openroad_stage,rtx_top,final,resize,$(T)/resize/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Slew, load and clock-leaf repairs with wider margins, on the extraction of
+# the size-only stage's routed layout
+$(eval $(call openroad_stage,rtx_top,polish,resize,$(T)/resize/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,polish,$(T)/polish/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
@@ -190,6 +193,7 @@ rtx_top-hold:      $(T)/hold/rtx_top.odb
 rtx_top-route:     $(T)/route/rtx_top.odb
 rtx_top-eco:       $(T)/eco/rtx_top.odb
 rtx_top-resize:    $(T)/resize/rtx_top.odb
+rtx_top-polish:    $(T)/polish/rtx_top.odb
 rtx_top-final:     $(T)/final/rtx_top.odb
 top:               rtx_top-final
 
@@ -324,6 +328,6 @@ clean-partition:
 
 clean-top:
 	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/cts $(T)/hold $(T)/global_route \
-	  $(T)/route $(T)/eco $(T)/resize $(T)/final $(T)/check_*
+	  $(T)/route $(T)/eco $(T)/resize $(T)/polish $(T)/final $(T)/check_*
 
 FORCE:
