@@ -182,7 +182,9 @@ $(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/
 # Slew, load and clock-leaf repairs with wider margins, on the extraction of
 # the size-only stage's routed layout
 $(eval $(call openroad_stage,rtx_top,polish,resize,$(T)/resize/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
-$(eval $(call openroad_stage,rtx_top,final,polish,$(T)/polish/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Sizing and pin swaps again, on the extraction of the polish stage's layout
+$(eval $(call openroad_stage,rtx_top,trim,polish,$(T)/polish/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,trim,$(T)/trim/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
@@ -194,6 +196,7 @@ rtx_top-route:     $(T)/route/rtx_top.odb
 rtx_top-eco:       $(T)/eco/rtx_top.odb
 rtx_top-resize:    $(T)/resize/rtx_top.odb
 rtx_top-polish:    $(T)/polish/rtx_top.odb
+rtx_top-trim:      $(T)/trim/rtx_top.odb
 rtx_top-final:     $(T)/final/rtx_top.odb
 top:               rtx_top-final
 
@@ -328,6 +331,6 @@ clean-partition:
 
 clean-top:
 	rm -rf $(T)/synth $(T)/floorplan $(T)/pdn $(T)/place $(T)/cts $(T)/hold $(T)/global_route \
-	  $(T)/route $(T)/eco $(T)/resize $(T)/polish $(T)/final $(T)/check_*
+	  $(T)/route $(T)/eco $(T)/resize $(T)/polish $(T)/trim $(T)/final $(T)/check_*
 
 FORCE:

@@ -978,6 +978,12 @@ module rtx_tb;
   longint      uncertain_until [LINES];
   longint      rx_grace_until [LINES];
   bit          strobe_watch;
+  // A scan shift loads the lane and ready flops from the chains as well, so
+  // the lane strobes and ptm_ready are undefined from the shift until rst_n
+  // resets the core (specification, section 2.2: the integration notes
+  // require a reset after every scan exit). The RTL has no chains and keeps
+  // its state; the clock phase after the exit is still checked.
+  bit          core_scrambled;
   longint      first_strobe [LINES];
   longint      first_ready [LINES];
   int unsigned apb_done_sym;
@@ -1042,7 +1048,7 @@ module rtx_tb;
   endfunction
 
   always @(negedge lane_clk) begin
-    if (rst_n && !test_mode && reset_armed) lane_step();
+    if (rst_n && !test_mode && reset_armed && !core_scrambled) lane_step();
   end
 
   // ==========================================================================
@@ -1090,7 +1096,7 @@ module rtx_tb;
     int chosen;
     for (int l = 0; l < LINES; l++) begin
       if (strobe_watch && first_ready[l] < 0 && ptm_ready[l]) first_ready[l] = port_rises;
-      if (ptm_ready[l] && !enable_view[l] && lane_edges >= uncertain_until[l])
+      if (ptm_ready[l] && !enable_view[l] && lane_edges >= uncertain_until[l] && !core_scrambled)
         fail($sformatf("ptm_ready[%0d] high while the line is disabled", l));
     end
     ptm_valid = 1'b0;
@@ -1236,6 +1242,7 @@ module rtx_tb;
     #(2.1);
     rst_n     = 1'b0;
     reset_armed = 1;
+    core_scrambled = 0;
     if (with_presetn) presetn = 1'b0;
     if (requests >= 0) begin
       // lane requests as they will stand through the reset
@@ -1909,6 +1916,7 @@ module rtx_tb;
     scan_en   = 1'b1;
     test_mode = 1'b1;
     apb_scrambled = 1;
+    core_scrambled = 1;
     wait_il(20);
     @(negedge clk_il);
     #(1.0);
