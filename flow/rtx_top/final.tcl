@@ -20,9 +20,11 @@ foreach macro $macros {
 lappend lefs {*}$extra_lefs
 lappend gds_files [file join $build_root rtx_partition final rtx_partition.gds]
 set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
-# Run 014 left two nets over the rule after one round: a second and third
-# round get the diodes that the first one could not place.
-repair_routed_antennas 3
+# Run 014 left two nets over the rule after one round: later rounds get the
+# diodes that the first one could not place. Run 017 went 138 -> 4 -> 1 nets
+# in three rounds and left one clock leaf net at a ratio of 204 against 200
+# after the third round's diode; rounds stop as soon as none is left.
+repair_routed_antennas 5
 finish_level $gds_files $lefs
 
 # extract_parasitics does not hand its figures to the timer, so the SPEF is
