@@ -980,9 +980,9 @@ module rtx_tb;
   bit          strobe_watch;
   // A scan shift loads the lane and ready flops from the chains as well, so
   // the lane strobes and ptm_ready are undefined from the shift until rst_n
-  // resets the core (specification, section 2.2: the integration notes
-  // require a reset after every scan exit). The RTL has no chains and keeps
-  // its state; the clock phase after the exit is still checked.
+  // resets the core (specification, section 2.2; integration notes,
+  // section 5: rst_n after every scan exit). The RTL has no chains and
+  // keeps its state; the clock phase after the exit is still checked.
   bit          core_scrambled;
   longint      first_strobe [LINES];
   longint      first_ready [LINES];
