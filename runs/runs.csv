@@ -17,3 +17,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 016,partition-rebuilt,rtx_partition,final,4.147,0.000,0.048,0,0,542014,51.9,0a00e91
 016,top-rebuilt-eco,rtx_top,eco,-1.193,-1.831,0.021,0,0,1116076,49.3,805fb44
 016,top-rebuilt-resize,rtx_top,resize,-0.080,-0.147,0.022,0,0,,,5fd531b
+017,top-final,rtx_top,final,-0.069,-0.105,,0,0,1117634,49.3,e8ac5f8
+018,top-polish-trim-final,rtx_top,final,0.007,0.000,0.054,0,0,,,7e9a222

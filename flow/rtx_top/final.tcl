@@ -21,10 +21,43 @@ lappend lefs {*}$extra_lefs
 lappend gds_files [file join $build_root rtx_partition final rtx_partition.gds]
 set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
 # Run 014 left two nets over the rule after one round: later rounds get the
-# diodes that the first one could not place. Run 017 went 138 -> 4 -> 1 nets
-# in three rounds and left one clock leaf net at a ratio of 204 against 200
-# after the third round's diode; rounds stop as soon as none is left.
-repair_routed_antennas 5
+# diodes that the first one could not place. Runs 017 and 018 went 138 -> 4
+# -> 1 and 154 -> 3 -> 1 nets, and the last net
+# (clknet_3_0__leaf_u_interleaver.u_port3.command_clk, ratio 204 against
+# 200 on Metal2) stayed through every later round, each of which inserted
+# one diode and routed again (about 15 minutes a round). The rounds stop
+# when none is left, or when a round leaves the same nets as the one before.
+proc top_antenna_rounds { rounds } {
+  set dir [stage_dir final]
+  set previous {}
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set report $dir/antenna_round$round.rpt
+    if { [check_antennas -report_file $report] == 0 } {
+      return
+    }
+    set text [read [set file [open $report]]]
+    close $file
+    set nets [lsort [regexp -all -inline -line {^Net: \S+} $text]]
+    if { $nets eq $previous } {
+      puts "antenna round $round: the same [llength $nets] nets as round [expr {$round - 1}], no further round"
+      break
+    }
+    set previous $nets
+    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $dir/drc_round$round.rpt -verbose 1
+  }
+  if { [check_antennas -report_file $dir/antenna_left.rpt] != 0 } {
+    puts "antenna violations remain, see $dir/antenna_left.rpt"
+  }
+}
+top_antenna_rounds 5
+
+# Filler cells, the largest first. With sg13g2_fill_1 and sg13g2_fill_2
+# alone, run 017's layout held 3,849,203 sg13g2_fill_2 and 16,577
+# sg13g2_fill_1 (3,921,828 instances in all), and sign-off's well deck
+# (tables nwell and nbulay) was still building its connectivity after
+# two hours on one core, where the partition's took under five minutes.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 finish_level $gds_files $lefs
 
 # extract_parasitics does not hand its figures to the timer, so the SPEF is

@@ -25,27 +25,38 @@ partition is in `runs/010_partition_final.png`.*
 below). The partition (run 015, commit `f6c7d13`, rebuilt unchanged in run
 016) is routed to GDS with an ECO stage on extracted parasitics, and its
 whole sign-off run ended in SIGNOFF PASS (28 checks passed, both modes,
-three corners), with the same figures in both runs. The top was rebuilt
-from synthesis in run 016 (commits `0a00e91` and `805fb44`): the run flag
-off the scan chains, a 2% larger core, and an ECO stage of its own on
-extraction scaled as sign-off scales it, followed by a stage that only
-sizes cells and swaps pins on the routed extraction (`flow/rtx_top/resize.tcl`).
-Judged by sign-off's timing checks on that stage's database, 2 endpoints
-miss setup (-0.080 ns, the register read multiplexer) against run 014's
-101 (-2.114 ns), 10 pins miss slew and 2 load (run 014: 278 and 95), 2
-clock pins miss the clock slew limit, and hold passes at every corner and
-mode (+0.022 ns). The final stage (fill, antenna rounds, stream) has not
-yet run on it, so no whole top sign-off run has ended yet
-(`runs/016_top_rebuilt.rst`).
+three corners), with the same figures in both runs.
+
+The top's first final layout of the present flow (run 017, commit
+`e8ac5f8`: ECO and size-only stages after routing, three antenna rounds)
+went through a whole sign-off run. Lock, design, size, structure, equiv,
+bench, coverage, rtl, placement, mutants, parasitics and corners passed;
+gatesim (one of 16 runs), antenna (1 net at a ratio of 204 against 200),
+electrical (10 slew and 1 load pins) and slack (setup -0.069 ns on 2 of
+20421 endpoints; hold met everywhere) failed. The kit's DRC decks for the
+front end and the back end ended with no marker, but its well deck (tables
+nwell and nbulay) was still building its connectivity on one core
+about three hours later, when this status was written, and the command had
+printed no verdict for drc, lvs, ir, routing, macros, crossings, grid,
+power, clocks, sdc, constrained, exceptions and levels
+(`runs/017_top_final_signoff.rst`). The layout held 3.87 million
+`sg13g2_fill_2` cells; the final stage now fills with `sg13g2_fill_8` first
+(run 019, being built).
+
+Run 018 (commits `b20b080` to `7e9a222`) added a polish stage (slew, load
+and clock-leaf repairs on the routed extraction) and a second size-only
+stage before the final stage. Sign-off's checks on its final layout (not a
+whole run): setup +0.007 ns and hold +0.054 ns, met at every corner and mode; clock slew, port skew and load passed; gatesim passed 16 of 16 runs with the bench of commit `ef349ff`; 1 pin over the slew limit (`antenna_partition_781/A` 2.727 ns against 2.507), fanout 9 against 8 at one clock driver (`clkbuf_2_0_0_u_interleaver.u_scheduler.gen_row[0].row_clk`, given a ninth load by the polish stage's leaf copy), and the same antenna net as run 017 (`runs/018_top_polish.rst`).
 
 The figures below come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`): runs 015 and 016 are the partition with its
 whole sign-off run (`signoff run --record`, figures in `runs/signoff.csv`),
-run 014 the top's last sign-off run of every check (stopped before five gave a verdict), run 016 the rebuilt top with
-sign-off's timing checks on its ECO and size-only stage databases, and the own checks of
-`make signoff` on the layouts named in each row. The bench figures are the
+run 017 the top's whole sign-off run (its verdicts up to `corners`; the
+rest had not been printed), run 018 sign-off's checks `gatesim, antenna,
+slack, electrical, clocks` on its final layout, and the own checks of `make
+signoff` on the layouts named in each row. The bench figures are the
 sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
-016).
+017 and on commit `ef349ff`).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -54,25 +65,25 @@ sign-off command's bench check (commit `fbc6265`, and again in runs 013 to
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench `+test=profiles` / `+test=nack` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | 3rd clk_il edge after 15 resets at six phases, 1st after 4 scan exits, no runt pulse | `make sim-phase`, bench `+test=reset` | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -0.080 ns (slow, func; 2 endpoints, register read data) on run 016's size-only stage database, -1.193 ns (6 endpoints) on its ECO database, -2.114 ns (101 endpoints) on run 014's final layout; flat across both levels -2.239 ns (run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition met; top open |
-| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top +0.022 ns (func, fast) on run 016's size-only stage database, passed at every corner and mode in run 014; flat -0.033 ns at the fast corner (output `ptm_ready[12]`, run 014) | sign-off runs 015 and 016 / 016 (`--only`) and 014; `make check-flat-timing` | partition and top met at each level; flat open |
-| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 10 slew and 2 load misses at the slow corner on run 016's size-only stage database (worst 3.073 ns against 2.507, 308.1 fF against 300); run 014: 278 and 95 | sign-off runs 015 / 016 (`--only`) | partition met; top open |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +4.147 ns (slow, func); top -0.069 ns (slow, func; 2 of 20421 endpoints, `u_interleaver.u_scheduler.granted_q[38]` to `u_port0.command_data[7]`) on run 017's final layout, +0.007 ns on run 018's (passed); flat across both levels -0.184 ns (run 017) | sign-off runs 015 and 016 / 017 and 018 (`--only`); `make check-flat-timing` | partition met; top met on run 018's layout, not yet in a whole run |
+| Hold, every mode and corner | 0 ns | partition +0.048 ns (func, fast), +0.065 ns (shift, fast), reset removal in shift +0.214 ns; top passed at every corner and mode in run 017, +0.054 ns in run 018; flat -0.058 ns at the fast corner (output `ptm_ready[8]`) and -0.015 ns (a scan input, `SCD`), run 017 | sign-off runs 015 and 016 / 017 and 018 (`--only`); `make check-flat-timing` | partition and top met at each level; flat open |
+| Slew, load and fanout (kit limits) | Liberty's, fanout 8 | partition: none over, a buffer at every input port; top: 10 slew and 1 load misses at the slow corner in run 017 (worst `antenna_partition_827/A` 3.066 ns against 2.507, `offset_q[30]` 307 fF against 300), 1 slew pin (2.727 ns) and 1 fanout pin (9 against 8) in run 018, load passed; run 014: 278 and 95 | sign-off runs 015 / 017 and 018 (`--only`) | partition met; top open |
 | Outline | 2:1, partitions in a row along the north | 7610.88 x 3806.46 um core | run 016 | met |
-| Utilization, partition / top | 52% / 50% | 51.85% on the final layout / 49.3% on run 016's ECO database (run 014's final layout: 50.3%) | sign-off run 015; `flow/check/utilization.tcl`, run 016 | partition met; top met at the ECO stage, final layout not yet measured |
-| Channels between partitions | 40 um at most | 20.16 um | `make check-utilization`, run 014 | met |
-| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after detailed routing and after the ECO's routing; partition passed sign-off's routing check | runs 015 and 016 / 016 | partition met, top see the sign-off row |
-| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top: no verdict yet (run 014's run was stopped with the session, run 016's final layout came at its end) | sign-off runs 015 and 016 / none | partition met; top not known |
-| Antennas | none | partition passed; top 2 nets in run 014 (ratios 272 and 938 against 200); run 016: 138 nets after the ECO's routing, then three rounds of repair in the final stage | sign-off runs 015 and 016 / 014 | partition met, top open |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins; top and the two levels added (`make check-ir`) wait for the top's sign-off report | sign-off run 015 | partition met; sum not measured |
-| Insertion delay to any sink | 6.0 ns | 4.803 ns at most (slow, a partition's register through the top's clk_port tree) | `make check-clock-tree`, runs 014 and 015 | met |
-| Skew within each clock and clk_il to derived clocks | 0.6 ns | spread of latencies at the slow corner clk_il 2.658 ns, clk_port 1.226 ns, clk_sym 0.218 ns; clk_il to clk_port -1.241 ns, clk_port to clk_il 0.773 ns, clk_il and clk_sym within 0.542 ns | `make check-clock-tree`, runs 014 and 015 | open |
+| Utilization, partition / top | 52% / 50% | 51.9% / 49.3% on the final layouts | `make check-utilization` (its script on run 017's final layout) | met |
+| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 017 | met |
+| Routing, partition / top | no router violation, layers up to TopMetal1 / TopMetal2 | 0 / 0 violations after every detailed routing of runs 015 to 018; partition passed sign-off's routing check; the top's routing check had printed no verdict in run 017 | runs 015 and 016 / 017 and 018 | partition met, top see the sign-off row |
+| DRC (kit deck) and LVS | clean | partition: DRC (main rules) and LVS passed; the kit's extra rule sets not run (over 10,000 cells); top (run 017): the front-end and back-end decks ended with no marker (74 and 53 minutes), the well deck had not ended after about three hours, LVS had not started | sign-off runs 015 and 016 / 017 (logs) | partition met; top not known |
+| Antennas | none | partition passed; top 1 net in runs 017 and 018 (`clknet_3_0__leaf_u_interleaver.u_port3.command_clk`, ratio 204.31 against 200 on Metal2); run 014: 2 nets | sign-off runs 015 and 016 / 017 and 018 | partition met, top open |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.017% (VDD), 0.016% (VSS) with ideal supplies at its TopMetal1 pins; the top's figure and the two levels added (`make check-ir`) wait for a top sign-off report | sign-off run 015 | partition met; sum not measured |
+| Insertion delay to any sink | 6.0 ns | 4.742 ns at most (slow, `u_partition3` line FIFO register through the top's clk_port tree) | `make check-clock-tree`, run 017 | met |
+| Skew within each clock and clk_il to derived clocks | 0.6 ns | spread of latencies at the slow corner clk_il 2.942 ns, clk_port 1.229 ns, clk_sym 0.443 ns, pclk 0.567 ns; clk_il to clk_port -1.333 ns, clk_port to clk_il 0.890 ns, clk_il and clk_sym within 0.366 ns | `make check-clock-tree`, run 017 | open |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,605 logic cells | synthesis, runs 010 / 011 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `fbc6265` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check | met |
-| Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | `make scan-sim STAGE=final`, runs 014 and 015 | met |
+| Scan chains | 4 a partition, 17 at the top, each shifting | 1154 / 1715 flops at most; every chain of the final netlists shifts its exact length | scan shift simulation (`make scan-sim STAGE=final`'s command) on run 017 and partition run 016 | met |
 | No control output unknown after reset | none | none in 1580 samples | `make sim-fourstate` | met |
-| Gate simulation | every run passes | partition 16 of 16; top 15 of 16 in run 014, `test=reset` failed around a scan exit with the run flag on a chain; run 016 takes it off the chains, not yet simulated | sign-off runs 015 and 016 / 014 | partition met; top open |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in runs 015 and 016; top (run 014): lock, size, design, bench, equiv, coverage, rtl, placement, mutants, crossings, parasitics, corners, exceptions, sdc, constrained, power and grid passed; structure, gatesim, antenna, electrical, slack and clocks failed; ir, drc, lvs, routing and macros had no verdict when that run was stopped; run 016's top: only slack, electrical and clocks, on the ECO and size-only stage databases | sign-off runs 015, 016 / 014, 016 | partition met; top open |
+| Gate simulation | every run passes | partition 16 of 16; top 16 of 16 in run 018 with the bench of commit `ef349ff`; run 017: 15 of 16, `test=reset` from one initial state, where the bench checked lane strobes between a scan exit and the reset that must follow it | sign-off runs 015 and 016 / 018 (`--only`) and 017 | met at each level in its last run |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 28 checks, in runs 015 and 016; top (run 017): 12 checks passed, gatesim, antenna, electrical and slack failed, and 13 (drc, lvs, ir among them) had printed no verdict after about three hours of the well deck | sign-off runs 015, 016 / 017 | partition met; top open |
 
 ## What is closed and what is open
 
@@ -85,40 +96,48 @@ with every clock met, the top's own logic within its size bar since
 `STAGING_DEPTH` went to 8, the 17 top chains stitched through the
 partitions' chains, the top's clock trunk and trees, the partition routed to
 GDS and signed off (runs 015 and 016, SIGNOFF PASS), the top routed to GDS
-without overflow or router violation (runs 014 and 016) with a first
-sign-off run that was stopped before five checks gave a verdict (run 014),
-the scan chains of both final netlists shifting their exact lengths, the
-four-state and phase simulations, and the insertion delay within 6.0 ns.
+without overflow or router violation (runs 014 to 018), both levels'
+utilization and the channels on the final layouts (run 017), the top's
+gate-level simulation (16 of 16 in run 018), the scan chains of both final
+netlists shifting their exact lengths, the four-state and phase
+simulations, and the insertion delay within 6.0 ns.
 
 Open, in the order they will be worked (each stands in `signoff/pending`
 with its figure):
-- The top's final layout after the size-only stage (fill, three antenna
-  rounds, stream), its whole sign-off run, and the own checks of
-  `make signoff` after it (flat timing, clock tree, utilization,
-  IR sum, scan shift, strict antennas). No whole top run has ended yet: run
-  014's was stopped while the kit's main DRC deck, on one core, had run for
-  over two hours.
-- Setup at the top: 2 endpoints, -0.080 ns at sign-off on run 016's
-  size-only stage database (`u_registers.read_field_q[1]` to
-  `reg_rdata[2]`); the ECO database before it read -1.193 ns on 6, as the
-  ECO stage judged the nets it changed on placement estimates, 0.63 ns too
-  hopeful once routed. The register read data's useful skew (three
-  buffers) may take one more stage, or the size-only stage another pass.
-- Slew and load at the top: 10 and 2 pins on run 016's size-only stage
-  database (worst 3.073 ns at a partition input's antenna cell, 308.1 fF), and 2 clock
-  pins over 150 ps at the typical corner behind an `sg13g2_buf_16` leaf
-  driver, whose net needs splitting.
-- The top's clock tree: latency spreads of 2.658 ns (clk_il) and 1.226 ns
-  (clk_port) at the slow corner in run 014, and clk_il to clk_port skew of
-  -1.241 ns, against 0.6 ns. Run 016's tree has the same structure: the
-  divider's counter and run flag sit at the trunk's end (1.77 ns against
-  the leaves' 4.3 to 4.8 ns), the SRAM clocks come at 3.7 ns, and the four
-  partitions' clock pins are reached between 3.74 and 4.55 ns.
-- `test=reset` at the gate level: run 014 failed after a scan exit with the
-  run flag on a chain; run 016 takes it off, and gatesim has not yet run on
-  it.
-- Antennas at the top: run 014 left 2 nets; run 016's final stage has three
-  rounds of repair for the 138 nets after its ECO routing.
+- The top's whole sign-off run to its end. Run 017's was held by the kit's
+  well deck, which after about three hours on one core was still building its
+  connectivity over 3.87 million filler cells (the partition's: under five
+  minutes). Run 019's final stage fills with `sg13g2_fill_8` first, and
+  stops its antenna rounds when a round leaves the same nets as the one
+  before; its layout and its whole sign-off run come next, then the own
+  checks that read that run (IR sum, flat timing, clock tree).
+- Setup at the top: run 017 -0.069 ns on 2 endpoints
+  (`u_interleaver.u_scheduler.granted_q[38]` to `u_port0.command_data[7]`,
+  two `sg13g2_nand4_1` stages of 1.6 to 1.7 ns on long wires and a hold
+  delay cell of 0.7 ns on the path); run 018: +0.007 ns, passed (sign-off's slack check on its final layout, not yet in a whole run). Each repair stage
+  judged the nets it changed on placement estimates, which were hopeful by
+  0.1 to 0.6 ns once routed; the size-only stages after them recovered most
+  of it.
+- Slew and load at the top: run 017 10 slew pins at the antenna cells on
+  partition inputs (3.066 ns at worst) and 1 load pin; run 018: 1 slew pin (`antenna_partition_781/A` 2.727 ns, after the final stage's antenna rounds) and fanout 9 against 8 at `clkbuf_2_0_0_u_interleaver.u_scheduler.gen_row[0].row_clk`, whose net took the polish stage's copy of a leaf driver; the copy's parent net needs a check of its fanout.
+- The antenna on `clknet_3_0__leaf_u_interleaver.u_port3.command_clk`
+  (Metal2, ratio 204.31 against 200) in runs 017 and 018: each further
+  round of repair inserts a diode and leaves the ratio as it was; the net
+  needs an edit of its own (a jumper to a higher layer, or its leaf split).
+- The top's clock tree: latency spreads of 2.942 ns (clk_il) and 1.229 ns
+  (clk_port) at the slow corner in run 017, and clk_il to clk_port skew of
+  -1.333 ns, against 0.6 ns. The tree's structure is run 014's: the
+  divider's counter and run flag sit at the trunk's end, the SRAM clocks
+  come about 1 ns before the registers, and the four partitions' clock pins
+  are reached up to 0.8 ns apart. This needs a new tree, from the clock
+  tree stage on.
+- The kit's antenna deck without its diode credit (`make
+  check-antenna-strict`) on run 017's GDS: 50 markers at five gates,
+  cumulative ratios 200.3 to 255.8 against 200, one of them the clock net
+  above; not run on run 018's GDS.
+- The top's own flat timing: -0.184 ns of setup and -0.058 ns of hold
+  (output `ptm_ready[8]`) in run 017, where sign-off, timing the partitions
+  by their views, read -0.069 ns and passed hold.
 - Structure at the top: two constant read-data bits and five unread inputs
   (APB enable and write-data bits 28 to 31) are listed under `[[allow]]`
   with their reasons; the check passed on run 014's layout with them.
@@ -162,22 +181,23 @@ placement with its own flow check, `signoff run --early` at both levels (the
 top against the partition's placed models), `make check-floorplan` and the
 scan shift simulation of all 4 + 17 chains on the placed netlists
 (`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
-it with `THREADS=6`. At commit `5fd531b` it ended with `11 passed, 0
+it with `THREADS=6`. At commit `01534ac` it ended with `11 passed, 0
 failed` in about 33 minutes, from a fresh clone with an empty HOME and an
-empty build folder, on a machine routing the top alongside; later commits
-changed only the README, the run record and the pending list.
+empty build folder, on a machine running the top's final stage and two
+sign-off runs alongside. Later commits change the top's final stage, the
+README, the run records and the pending list, none of which CI reads.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold at each corner alone at the top,
 routing with antennas, an ECO stage that repairs the routed layout on its
-extracted parasitics and routes what changed, at the top a second stage
-that only sizes cells and swaps pins on the new extraction, fill, layout stream, the
+extracted parasitics and routes what changed, at the top a stage that only
+sizes cells and swaps pins on the new extraction, a polish stage for slew,
+load and clock-leaf slew, and a second size-only stage, fill, layout stream, the
 partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
 drop of both levels added, the kit's antenna deck without its diode
-credit on the top's GDS (`flow/check/antenna_strict.py`, not yet run on a
-top layout; its bad case fails as it must), the scan shift simulation on
+credit on the top's GDS (`flow/check/antenna_strict.py`; on run 017's GDS it found 50 markers at five gates, cumulative ratios 200.3 to 255.8 against 200, in about 2.5 hours; its bad case fails as it must), the scan shift simulation on
 the final netlists, and the four-state and phase simulations; it ends with
 `N passed, N failed`. Every stage is redone when the content of its inputs
 changes (`THREADS` is part of that content and is pinned at 8). Other
