@@ -184,8 +184,9 @@ scan shift simulation of all 4 + 17 chains on the placed netlists
 it with `THREADS=6`. At commit `01534ac` it ended with `11 passed, 0
 failed` in about 33 minutes, from a fresh clone with an empty HOME and an
 empty build folder, on a machine running the top's final stage and two
-sign-off runs alongside. Later commits change the top's final stage, the
-README, the run records and the pending list, none of which CI reads.
+sign-off runs alongside. Later commits change the top's final stage (not
+built by CI), the README, the run records, and the pending list only by
+rows of checks that CI does not run.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold at each corner alone at the top,
