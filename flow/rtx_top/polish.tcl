@@ -16,7 +16,10 @@
 # the driver and a copy of it (the same master on the same input net, so
 # both halves keep the leaf's latency), then sizes for setup and repairs
 # hold, all on the extraction of the routed layout, and routes again only
-# the nets whose pins changed.
+# the nets whose pins changed. Run 018's final layout still had fanout 9 at
+# the parent of a split leaf and 2.727 ns at one partition-input antenna
+# cell: a full parent is now split first, and partition-input nets within
+# 15% of the slew limit get a buffer after repair_design.
 
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source $level_setup
@@ -33,6 +36,9 @@ set clock_slew_slow 0.18
 # used 10 on placement estimates and its routed result missed by up to 23%.
 set slew_margin 30
 set cap_margin  20
+# Slew at a partition's input antenna cell that gets a buffer beside the
+# driver after repair_design: 85% of the slow corner's limit of 2.507 ns.
+set partition_slew_bound [expr {0.85 * 2.507}]
 
 # ----------------------------------------------------------------------------
 # Extraction, one SPEF a corner, in a child session (see resize.tcl)
@@ -119,49 +125,97 @@ proc split_clock_leaves { limit } {
     if { $inst eq "NULL" || $inst eq "" } {
       error "split_clock_leaves: $name has no database instance"
     }
-    set master [$inst getMaster]
-    if { ![regexp {^sg13g2_buf_} [$master getName]] } {
-      puts "polish: clock driver $name ([$master getName]) is not a buffer, left as it is"
-      continue
-    }
-    set in_net  [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    set loads [lmap iterm [$out_net getITerms] {
-      if { ![$iterm isInputSignal] } continue
-      set iterm
-    }]
-    if { [llength $loads] < 2 } {
-      puts "polish: clock driver $name drives [llength $loads] sink, nothing to split"
-      continue
-    }
-    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-    set axis 1
-    if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
-         [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] } {
-      set axis 2
-    }
-    set loads [lsort -command [list compare_axis $axis] $loads]
-    set half [expr {[llength $loads] / 2}]
-    set first [lrange $loads 0 [expr {$half - 1}]]
-    set second [lrange $loads $half end]
-    set base "[string map {\\ {} [ _ ] _ . _ / _ $ _} $name]_copy"
-    set copy [odb::dbInst_create $block $master $base]
-    set branch [odb::dbNet_create $block ${base}_net]
-    $branch setSigType CLOCK
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$copy findITerm A] connect $in_net
-    [$copy findITerm X] connect $branch
-    place_at_centre $copy $second
-    place_at_centre $inst $first
-    puts "polish: clock leaf $name ([$master getName]) split, [llength $first] + [llength $second] sinks"
-    lappend ::polish_changed_nets [$out_net getName]
-    incr split
+    incr split [split_clock_driver $name $inst 0]
   }
   return $split
+}
+
+# Loads that count against Liberty's fanout limit of 8. Sign-off leaves the
+# antenna diodes out of the count, and so does this.
+set clock_fanout_limit 8
+proc counted_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] getName] eq $::antenna_cell } {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# One driver split. The copy adds a load to the driver's input net; run 018
+# put a ninth load on a full parent (clkbuf_2_0_0 of gen_row[0].row_clk,
+# fanout 9 against 8 at sign-off). A full parent is split first, by the same
+# rule one level up (two levels at most), and the copy then goes on the
+# input net that the driver has after that.
+proc split_clock_driver { name inst depth } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  if { ![regexp {^sg13g2_buf_} [$master getName]] } {
+    puts "polish: clock driver $name ([$master getName]) is not a buffer, left as it is"
+    return 0
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set parents 0
+  if { [llength [counted_loads $in_net]] >= $::clock_fanout_limit } {
+    set parent ""
+    foreach iterm [$in_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set parent [$iterm getInst]
+      }
+    }
+    if { $parent eq "" || $depth >= 2 } {
+      puts "polish: clock driver $name: its input net [$in_net getName] is full, left as it is"
+      return 0
+    }
+    puts "polish: clock driver $name: its input net [$in_net getName] is full, [$parent getName] is split first"
+    set parents [split_clock_driver [$parent getName] $parent [expr {$depth + 1}]]
+    set in_net [[$inst findITerm A] getNet]
+    if { [llength [counted_loads $in_net]] >= $::clock_fanout_limit } {
+      puts "polish: clock driver $name: its input net [$in_net getName] is still full, left as it is"
+      return $parents
+    }
+  }
+  set out_net [[$inst findITerm X] getNet]
+  if { [llength [counted_loads $out_net]] < 2 } {
+    puts "polish: clock driver $name drives [llength [counted_loads $out_net]] sink, nothing to split"
+    return $parents
+  }
+  # The diodes go with the sinks beside them.
+  set loads [lmap iterm [$out_net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set iterm
+  }]
+  set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+  set axis 1
+  if { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >
+       [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] } {
+    set axis 2
+  }
+  set loads [lsort -command [list compare_axis $axis] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+  set base "[string map {\\ {} [ _ ] _ . _ / _ $ _} $name]_copy"
+  set copy [odb::dbInst_create $block $master $base]
+  set branch [odb::dbNet_create $block ${base}_net]
+  $branch setSigType CLOCK
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$copy findITerm A] connect $in_net
+  [$copy findITerm X] connect $branch
+  place_at_centre $copy $second
+  place_at_centre $inst $first
+  puts "polish: clock leaf $name ([$master getName]) split, [llength $first] + [llength $second] sinks"
+  lappend ::polish_changed_nets [$out_net getName]
+  return [expr {$parents + 1}]
 }
 
 # A copy of a SPEF without the named nets. The nets whose pins were moved
@@ -262,6 +316,25 @@ proc buffer_slow_nets { report cell } {
       continue
     }
     dict set nets [get_full_name $net] [list $net $driver]
+  }
+  # Nets into the partitions' inputs within the margin of the limit. Run
+  # 018's size-only database gave net22691 (an sg13g2_buf_4 to three
+  # partitions) 2.402 ns at antenna_partition_781/A, and its final layout
+  # 2.727 ns at sign-off against 2.507: the final stage's antenna rounds and
+  # extraction add to these long nets, so they get the buffer too.
+  foreach pin [get_pins -quiet antenna_partition_*/A] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $::partition_slew_bound } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { $driver eq "" } {
+      puts "polish: slew at [get_full_name $pin] has no driver to relieve, left as it is"
+      continue
+    }
+    dict set nets [get_full_name $net] [list $net $driver]
+    puts "polish: [get_full_name $pin] [format %.3f $slew] ns, over [format %.3f $::partition_slew_bound]"
   }
   set count 0
   dict for {name entry} $nets {
