@@ -97,6 +97,45 @@ proc upsize_loaded_buffers { report } {
   return $swapped
 }
 
+# Each buffer that drives a partition's input over 85% of the slow corner's
+# slew limit (2.507 ns) at its antenna cell is swapped for the next stronger
+# one. Run 018's trim database gave net22691 (place22692, sg13g2_buf_4, to
+# three partitions) 2.402 ns at antenna_partition_781/A, and sign-off read
+# 2.727 ns on the final layout: the final stage's antenna rounds reroute
+# around these long nets and lengthen them.
+set partition_slew_bound [expr {0.85 * 2.507}]
+proc upsize_partition_drivers { } {
+  set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set done {}
+  set swapped 0
+  foreach pin [get_pins -quiet antenna_partition_*/A] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $::partition_slew_bound } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { $driver eq "" } {
+      puts "trim: slew at [get_full_name $pin] [format %.3f $slew] ns, no driver to upsize"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if { [$inst getName] in $done } {
+      continue
+    }
+    lappend done [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $stronger $master] } {
+      puts "trim: slew at [get_full_name $pin] [format %.3f $slew] ns behind [$inst getName] ($master), not a buffer to upsize"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    puts "trim: slew at [get_full_name $pin] [format %.3f $slew] ns: [$inst getName] $master -> [dict get $stronger $master]"
+    incr swapped
+  }
+  return $swapped
+}
+
 # ----------------------------------------------------------------------------
 # The stage
 # ----------------------------------------------------------------------------
@@ -130,6 +169,9 @@ set before [eco_snapshot]
 
 set swapped [upsize_loaded_buffers $dir/loaded.rpt]
 puts $summary "buffers upsized for their load: $swapped"
+set partition_swapped [upsize_partition_drivers]
+puts $summary "partition-input drivers upsized for slew: $partition_swapped"
+incr swapped $partition_swapped
 if { $swapped > 0 } {
   # Edits outside the resizer leave its parasitics invalid (EST-0104); the
   # swapped buffers keep their nets, so the same SPEF still fits.
