@@ -25,11 +25,77 @@ set_routing_layers -signal $signal_layers -clock Metal3-$top_layer
 # -> 1 and 154 -> 3 -> 1 nets, and the last net
 # (clknet_3_0__leaf_u_interleaver.u_port3.command_clk, ratio 204 against
 # 200 on Metal2) stayed through every later round, each of which inserted
-# one diode and routed again (about 15 minutes a round). The rounds stop
-# when none is left, or when a round leaves the same nets as the one before.
+# one diode and routed again (about 15 minutes a round). Its leaf driver
+# stands 246 um north of two of its flops, and global routing gave that
+# run to Metal2 (guide x 4636.8-4644.0, y 1051.2-1303.2 um), which ends on
+# command_data[7]/CLK; the router joined the diodes to the net on Metal3,
+# so no diode shares the Metal2 piece with the gate. A net that stays over
+# the rule after a round therefore gets its long Metal2 guides lifted to
+# Metal4 (Metal3 guides added at both ends for the via stacks), loses its
+# wire, and is routed again on those guides; the rounds stop when none is
+# left, or when a round leaves the same nets as the one before and they
+# were lifted already.
+proc lift_metal2_runs { names } {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set lifted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net eq "NULL" } {
+      puts "antenna: no net named $name in the database, not lifted"
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] \
+        [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    set new {}
+    set runs 0
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      set width [expr {$x1 - $x0}]
+      # a vertical Metal2 run over ten global-routing cells
+      if { $layer eq "Metal2" && $y1 - $y0 > 10 * $width } {
+        lappend new [list Metal4 Metal4 $x0 $y0 $x1 $y1 $congested]
+        lappend new [list Metal3 Metal4 $x0 $y0 $x1 [expr {$y0 + $width}] $congested]
+        lappend new [list Metal3 Metal4 $x0 [expr {$y1 - $width}] $x1 $y1 $congested]
+        puts "antenna: $name Metal2 run x [expr {$x0 / 1000.0}] y [expr {$y0 / 1000.0}]-[expr {$y1 / 1000.0}] um lifted to Metal4"
+        incr runs
+      } else {
+        lappend new $guide
+      }
+    }
+    if { $runs == 0 } {
+      puts "antenna: $name has no long Metal2 run to lift"
+      continue
+    }
+    $net clearGuides
+    foreach guide $new {
+      lassign $guide layer via x0 y0 x1 y1 congested
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+        [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr lifted
+  }
+  return $lifted
+}
+
 proc top_antenna_rounds { rounds } {
   set dir [stage_dir final]
   set previous {}
+  set lifted {}
   for { set round 1 } { $round <= $rounds } { incr round } {
     set report $dir/antenna_round$round.rpt
     if { [check_antennas -report_file $report] == 0 } {
@@ -39,11 +105,21 @@ proc top_antenna_rounds { rounds } {
     close $file
     set nets [lsort [regexp -all -inline -line {^Net: \S+} $text]]
     if { $nets eq $previous } {
-      puts "antenna round $round: the same [llength $nets] nets as round [expr {$round - 1}], no further round"
-      break
+      set names [lmap net $nets { lindex $net 1 }]
+      set names [lmap name $names { if { $name in $lifted } continue; set name }]
+      if { [llength $names] == 0 } {
+        puts "antenna round $round: the same [llength $nets] nets as round [expr {$round - 1}], lifted already, no further round"
+        break
+      }
+      if { [lift_metal2_runs $names] == 0 } {
+        puts "antenna round $round: the same [llength $nets] nets as round [expr {$round - 1}], none to lift, no further round"
+        break
+      }
+      lappend lifted {*}$names
+    } else {
+      repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
     }
     set previous $nets
-    repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
     detailed_route -output_drc $dir/drc_round$round.rpt -verbose 1
   }
   if { [check_antennas -report_file $dir/antenna_left.rpt] != 0 } {
