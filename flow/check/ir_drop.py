@@ -12,8 +12,9 @@ LIMIT_PCT = 3.0
 RAILS = ("VDD", "VSS")
 LEVELS = ("rtx_partition", "rtx_top")
 
-# The sign-off item text, e.g. "0.81234 % (at most 1.5 %), 9.75 mV at _123_ (10.5, 20.1)"
-ITEM = re.compile(r"^(?P<share>[0-9.eE+-]+) % \(at most [0-9.eE+-]+ %\), "
+# The sign-off item text, e.g. "0.06725 % (at most 1.5), 0.807 mV at wire37706 (4105.88, 2127.69)"
+# (signoff 1.6d; the limit's own "%" is taken too, as earlier cases wrote it)
+ITEM = re.compile(r"^(?P<share>[0-9.eE+-]+) % \(at most [0-9.eE+-]+(?: %)?\), "
                   r"(?P<millivolts>[0-9.eE+-]+) mV at (?P<where>.+)$")
 
 
