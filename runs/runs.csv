@@ -19,3 +19,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 016,top-rebuilt-resize,rtx_top,resize,-0.080,-0.147,0.022,0,0,,,5fd531b
 017,top-final,rtx_top,final,-0.069,-0.105,,0,0,1117634,49.3,e8ac5f8
 018,top-polish-trim-final,rtx_top,final,0.007,0.000,0.054,0,0,,,7e9a222
+019,top-fill8,rtx_top,final,,,,0,0,,49.4,ab89804
+020,top-signoff,rtx_top,final,0.041,0.000,0.051,0,0,1121600,49.4,8326cad

@@ -16,3 +16,20 @@ rtx_partition,setup_slack_ns,4.14695
 rtx_partition,synth_cells,22228
 rtx_partition,timed_endpoints,21797
 rtx_partition,wire_length_um,1.60183e+06
+rtx_top,bench_bypass_bytes_per_kcycle,4000
+rtx_top,bench_bytes_per_kcycle,3578
+rtx_top,bench_mixed_bytes_per_kcycle,3795
+rtx_top,bench_staggered_bytes_per_kcycle,3445
+rtx_top,cell_area_um2,1.12158e+06
+rtx_top,core_area_um2,2.89705e+07
+rtx_top,die_area_um2,2.91443e+07
+rtx_top,excepted_endpoints,318
+rtx_top,exceptions,16
+rtx_top,hold_slack_ns,0.051419
+rtx_top,max_delays_ns,58.695
+rtx_top,period_ns,8.695
+rtx_top,power_mw,165.796
+rtx_top,setup_slack_ns,0.041254
+rtx_top,synth_cells,37607
+rtx_top,timed_endpoints,42769
+rtx_top,wire_length_um,6.77214e+06
