@@ -158,6 +158,9 @@ the output port ``ptm_ready[8]`` against its output delay, as in run 017.
 
 ``make check-utilization``: 51.9% and 49.4% against 52% and 50%; PASS.
 
+``make scan-sim STAGE=final`` (run 020's final netlists): 17 top chains,
+1811 shift cycles, 0 failed; SCAN SIM PASS.
+
 ``make check-ir CHECKS=build/checks020`` (after commit ``4ddabff``; the
 check had failed on the command's item text, which writes ``(at most 1.5)``
 where the check expected ``(at most 1.5 %)``)::
