@@ -162,12 +162,12 @@ placement with its own flow check, `signoff run --early` at both levels (the
 top against the partition's placed models), `make check-floorplan` and the
 scan shift simulation of all 4 + 17 chains on the placed netlists
 (`tests/scan.mk`). It ends with a line `N passed, N failed`; `.ci/run` calls
-it with `THREADS=6`. At commit `01534ac` it ended with `11 passed, 0
-failed` in about 33 minutes, from a fresh clone with an empty HOME and an
-empty build folder, on a machine running the top's final stage and two
-sign-off runs alongside. Later commits change the top's final stage (not
-built by CI), the README, the run records, and the pending list only by
-rows of checks that CI does not run.
+it with `THREADS=6`. At commit `201e05e` it ended with `11 passed, 0
+failed` in about 30 minutes, from a fresh clone with an empty HOME and an
+empty build folder (`.ci/run`). Later commits change the IR-sum check's
+parser and its bad cases (`make check-ir` and `make check-ir-case`, which
+CI does not run; both were run on the new parser), the README and the run
+records.
 
 `make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, hold at each corner alone at the top,
