@@ -197,15 +197,23 @@ $(T)/hold/rtx_top.odb: $(T)/hold/inputs.sha | $(T)/skew/rtx_top.odb
 	$(call run_openroad,flow/rtx_top/hold.tcl,$(@D),MODE=func CORNER=slow)
 
 $(eval $(call openroad_stage,rtx_top,route,hold,$(T)/hold/rtx_top.odb,$(CONSTRAINTS) flow/lib/pre_route.tcl))
-# The top's repairs on extracted parasitics read the routed partition's views.
-$(eval $(call openroad_stage,rtx_top,eco,route,$(T)/route/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+# The top's repairs on extracted parasitics read the routed partition's views,
+# one mode and corner a session (flow/rtx_top/eco.tcl, "Passes").
+$(T)/eco/inputs.sha: $(T)/route/inputs.sha FORCE
+	$(call hash_inputs,$@,$(T)/route/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/eco.tcl $(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha)
+
+$(T)/eco/rtx_top.odb: $(T)/eco/inputs.sha | $(T)/route/rtx_top.odb $(P)/views/rtx_partition_slow.lib
+	$(call run_openroad,flow/rtx_top/eco.tcl,$(T)/eco_func_slow,MODE=func CORNER=slow)
+	$(call run_openroad,flow/rtx_top/eco.tcl,$(T)/eco_func_fast,MODE=func CORNER=fast)
+	$(call run_openroad,flow/rtx_top/eco.tcl,$(T)/eco_shift_fast,MODE=shift CORNER=fast)
+	$(call run_openroad,flow/rtx_top/eco.tcl,$(@D),MODE=shift CORNER=slow)
 # Sizing and pin swaps only, on the extraction of the ECO stage's routed layout
-$(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
 # Slew, load and clock-leaf repairs with wider margins, on the extraction of
 # the size-only stage's routed layout
-$(eval $(call openroad_stage,rtx_top,polish,resize,$(T)/resize/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,polish,resize,$(T)/resize/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
 # Sizing and pin swaps again, on the extraction of the polish stage's layout
-$(eval $(call openroad_stage,rtx_top,trim,polish,$(T)/polish/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,trim,polish,$(T)/polish/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
 $(eval $(call openroad_stage,rtx_top,final,trim,$(T)/trim/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v

@@ -24,6 +24,7 @@
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source $level_setup
 source [file join $flow_root lib eco.tcl]
+source [file join $flow_root rtx_top eco_nets.tcl]
 
 # Sign-off's capacitance scale at each corner of this session
 array set cap_scale {slow 1.12 fast 0.88}
@@ -39,6 +40,11 @@ set cap_margin  20
 # Slew at a partition's input antenna cell that gets a buffer beside the
 # driver after repair_design: 85% of the slow corner's limit of 2.507 ns.
 set partition_slew_bound [expr {0.85 * 2.507}]
+# PARTITION_SLEW_BOUND (ns) lowers the bound for a trial that shows the rule
+# at work on a layout whose nets all lie below 85% of the limit.
+if { [info exists ::env(PARTITION_SLEW_BOUND)] } {
+  set partition_slew_bound $::env(PARTITION_SLEW_BOUND)
+}
 
 # ----------------------------------------------------------------------------
 # Extraction, one SPEF a corner, in a child session (see resize.tcl)
@@ -350,10 +356,92 @@ proc buffer_slow_nets { report cell } {
 }
 
 # ----------------------------------------------------------------------------
+# Weak gates that drive long nets on failing paths
+# ----------------------------------------------------------------------------
+# The ECO stage buffers single-strength drivers of long nets on the paths
+# that fail on its estimates, but the estimates of the nets that it leaves
+# or reroutes can fall short of the routed wire: run 025's ECO database read
+# +0.052 ns before routing and -1.119 ns on its extraction, where an
+# sg13g2_nand4_1 of the register read multiplexer drove 141 fF (2.064 ns)
+# and an sg13g2_a21oi_2 143 fF (0.770 ns). Here every logic gate of drive 1
+# or 2 (buffers are left to the sizing) that drives more than 150 um on a
+# path failing on the extraction gets a buffer beside it that takes over its
+# loads; the sizing pass after picks the buffer's strength.
+proc polish_net_span { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if { [llength $xs] < 2 } {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+proc polish_long_drivers { paths span cell } {
+  set done [dict create]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $paths \
+                      -endpoint_path_count 1 -slack_max 0] {
+    # the path's pins from its endpoint back; the data part ends at the
+    # startpoint's clock pin
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if { [string match */CLK $name] || [string match *_CLK $name] } {
+        break
+      }
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [dict exists $done [$net getName]] } {
+        continue
+      }
+      dict set done [$net getName] 1
+      if { ![regexp {_[12]$} $master] || [string match sg13g2_buf_* $master] } {
+        continue
+      }
+      set length [polish_net_span $net]
+      if { $length < $span } {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      incr count
+      lappend ::polish_changed_nets [$net getName]
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name polish_long_$count -net_name polish_long_net_$count
+      puts [format "polish: %s (%s) drives %.0f um, buffer beside it" [$inst getName] $master $length]
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # The stage
 # ----------------------------------------------------------------------------
+# The slow corner alone: slew, load and setup bind there, and with both
+# corners in one session the divided clocks would get the slow corner's
+# latency up to their gates at the fast corner too (see eco.tcl, "Passes"),
+# and the hold repair below would buy buffers for misses that sign-off does
+# not see. Fast-corner hold was repaired in the ECO stage's own session;
+# this stage's sizing and buffers are not timed at the fast corner here.
 read_kit_lefs $macros $extra_lefs
-read_kit_corners {slow fast} $macros [file join $partition_views rtx_partition_%s.lib]
+read_kit_corners {slow} $macros [file join $partition_views rtx_partition_%s.lib]
 read_db [file join $build_dir resize $design.odb]
 set_kit_rc
 set ::clock_tree_built 1
@@ -364,7 +452,7 @@ define_process_corner -ext_model_index 0 X
 
 set dir [stage_dir polish]
 set summary [open $dir/summary.txt w]
-set corners {slow fast}
+set corners {slow}
 polish_extract_apart resize $corners $dir/$design.resize
 polish_annotate $corners $dir/$design.resize
 set test_ports [get_ports {scan_en test_mode}]
@@ -376,7 +464,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -start_incremental
-set before [eco_snapshot]
+set before [top_snapshot]
 
 set ::polish_changed_nets {}
 set split [split_clock_leaves $clock_slew_slow]
@@ -394,6 +482,8 @@ set_case_analysis 0 $test_ports
 set buffered [buffer_slow_nets $dir/left_electrical.rpt sg13g2_buf_8]
 unset_case_analysis $test_ports
 puts $summary "nets buffered after repair_design: $buffered"
+set long [polish_long_drivers 200 150.0 sg13g2_buf_4]
+puts $summary "weak drivers of long nets buffered: $long"
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
@@ -409,7 +499,7 @@ if { [info exists ::env(POLISH_STOP)] && $::env(POLISH_STOP) eq "repair" } {
 
 detailed_placement
 check_placement
-set nets [eco_changed_nets $before]
+set nets [top_changed_nets $before]
 puts $summary "nets routed again: [llength $nets]"
 foreach net $nets {
   set wire [$net getWire]

@@ -15,6 +15,7 @@
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source $level_setup
 source [file join $flow_root lib eco.tcl]
+source [file join $flow_root rtx_top eco_nets.tcl]
 
 # Sign-off's capacitance scale at each corner of this session: the kit's
 # extraction rules are nominal, and sign-off takes max and min RC as their
@@ -101,7 +102,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -start_incremental
-set before [eco_snapshot]
+set before [top_snapshot]
 
 # Shift paths share the flops with functional ones, so scan_en and test_mode
 # are left free while sizing.
@@ -115,7 +116,7 @@ unset_case_analysis $test_ports
 # every net on a moved or resized cell is routed again.
 detailed_placement
 check_placement
-set nets [eco_changed_nets $before]
+set nets [top_changed_nets $before]
 puts $summary "nets routed again: [llength $nets]"
 foreach net $nets {
   set wire [$net getWire]

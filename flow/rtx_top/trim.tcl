@@ -14,6 +14,7 @@
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source $level_setup
 source [file join $flow_root lib eco.tcl]
+source [file join $flow_root rtx_top eco_nets.tcl]
 
 # Sign-off's capacitance scale at each corner of this session (see resize.tcl)
 array set cap_scale {slow 1.12 fast 0.88}
@@ -104,6 +105,11 @@ proc upsize_loaded_buffers { report } {
 # 2.727 ns on the final layout: the final stage's antenna rounds reroute
 # around these long nets and lengthen them.
 set partition_slew_bound [expr {0.85 * 2.507}]
+# PARTITION_SLEW_BOUND (ns) lowers the bound for a trial that shows the rule
+# at work on a layout whose nets all lie below 85% of the limit.
+if { [info exists ::env(PARTITION_SLEW_BOUND)] } {
+  set partition_slew_bound $::env(PARTITION_SLEW_BOUND)
+}
 proc upsize_partition_drivers { } {
   set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set done {}
@@ -165,7 +171,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 global_route -start_incremental
-set before [eco_snapshot]
+set before [top_snapshot]
 
 set swapped [upsize_loaded_buffers $dir/loaded.rpt]
 puts $summary "buffers upsized for their load: $swapped"
@@ -188,7 +194,7 @@ unset_case_analysis $test_ports
 
 detailed_placement
 check_placement
-set nets [eco_changed_nets $before]
+set nets [top_changed_nets $before]
 puts $summary "nets routed again: [llength $nets]"
 foreach net $nets {
   set wire [$net getWire]
