@@ -214,7 +214,16 @@ $(eval $(call openroad_stage,rtx_top,resize,eco,$(T)/eco/rtx_top.odb $(P)/views/
 $(eval $(call openroad_stage,rtx_top,polish,resize,$(T)/resize/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
 # Sizing and pin swaps again, on the extraction of the polish stage's layout
 $(eval $(call openroad_stage,rtx_top,trim,polish,$(T)/polish/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/eco.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
-$(eval $(call openroad_stage,rtx_top,final,trim,$(T)/trim/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Hold at the fast corner on the trim stage's routed layout, one mode a
+# session (flow/rtx_top/hold_fix.tcl)
+$(T)/hold_fix/inputs.sha: $(T)/trim/inputs.sha FORCE
+	$(call hash_inputs,$@,$(T)/trim/inputs.sha $(FLOW_LIB) flow/rtx_top/setup.tcl flow/rtx_top/hold_fix.tcl flow/rtx_top/eco_nets.tcl $(CONSTRAINTS) $(P)/views/inputs.sha)
+
+$(T)/hold_fix/rtx_top.odb: $(T)/hold_fix/inputs.sha | $(T)/trim/rtx_top.odb $(P)/views/rtx_partition_slow.lib
+	$(call run_openroad,flow/rtx_top/hold_fix.tcl,$(T)/hold_fix_func,MODE=func CORNER=fast)
+	$(call run_openroad,flow/rtx_top/hold_fix.tcl,$(@D),MODE=shift CORNER=fast)
+
+$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
@@ -228,6 +237,7 @@ rtx_top-eco:       $(T)/eco/rtx_top.odb
 rtx_top-resize:    $(T)/resize/rtx_top.odb
 rtx_top-polish:    $(T)/polish/rtx_top.odb
 rtx_top-trim:      $(T)/trim/rtx_top.odb
+rtx_top-hold-fix:  $(T)/hold_fix/rtx_top.odb
 rtx_top-final:     $(T)/final/rtx_top.odb
 top:               rtx_top-final
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root lib final.tcl]
 
-open_stage trim
+open_stage hold_fix
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
