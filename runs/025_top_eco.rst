@@ -181,3 +181,19 @@ stage's (slow corner, ``make``-independent scratch sessions):
   not do what it was written for. It stays in the polish stage for this
   run (it fired on nothing) and is to be removed at the next change of
   that stage; listed as open.
+
+Hold stage at the fast corner
+-----------------------------
+
+``build/rtx_top/hold_fix*/summary.txt`` (extraction alone)::
+
+   pass          before     delay cells   rerouted   after
+   func fast     -0.010     24            949        +0.051
+   shift fast    +0.051     0             0          +0.051
+
+24 ``sg13g2_dlygate4sd2_1`` went ahead of SRAM data and enable inputs and
+one flop (``u_port7.read_issued``). A scratch session on the stage's
+database, slow corner, functional mode, on its own extraction, read setup
++0.101 ns and hold +0.067 ns, as on the trim stage's.
+
+``runs/025_top_hold_fix.png`` is that layout (routed, before fill).

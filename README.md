@@ -22,16 +22,20 @@ routed partition is in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off at this commit.** The top is being rebuilt with a new
-clock distribution (run 022), which passed the project's flat clock check
-at both corners on its clock tree stage, before routing. The top with this
-tree is routed with no router violation, but its ECO stage stopped (below),
-so it is not repaired, filled or signed off. The partition passes the whole
-sign-off command on its new tree (run 023). The last top layout that passed the sign-off command
-is run 020's (`SIGNOFF PASS rtx_top: 30 passed`, commit `8326cad`), built on
-the old tree, which missed the skew target, and timed by the command's
-default standard-cell Liberty, which the configuration no longer uses (see
-below). Both levels were rebuilt from an empty build folder in this session.
+**Not signed off at this commit.** The top with the new clock distribution
+(run 022) is now repaired after routing (run 025): the ECO stage runs one
+mode and corner a session, pads the clock groups again on the routed
+extraction, and buffers weak drivers of long nets; the size-only, polish
+and trim stages follow, and a new hold stage at the fast corner. On the
+extraction of the trim and hold stages' layouts, one corner a session,
+setup is +0.101 ns (slow) and hold +0.051 ns (fast, both modes) and
++0.067 ns (slow). The final stage and the top's whole sign-off run on this
+layout had not ended when this commit was made. The partition passes the
+whole sign-off command on its new tree (run 023). The last top layout that
+passed the sign-off command is run 020's (`SIGNOFF PASS rtx_top: 30
+passed`, commit `8326cad`), built on the old tree, which missed the skew
+target, and timed by the command's default standard-cell Liberty, which
+the configuration no longer uses (see below).
 
 What changed since run 020:
 - A new clock distribution (run 022, `runs/022_top_clock_tree.rst`, the
@@ -49,7 +53,12 @@ What changed since run 020:
   (`runs/021_flat_timing_gap.rst`). With the kit's file, the partition's
   slack check and the flat check now agree to the last digit.
 - The flow repairs shift-mode hold and removal in sessions of their own
-  (the top's hold stage, the partition's ECO stage).
+  (the top's hold, ECO and fast-corner hold stages, the partition's ECO
+  stage). The top's ECO stage no longer loads two corners at once (a
+  two-corner session mixes the divided clocks' latencies; record 025).
+- The top's clock groups are balanced again on the routed extraction in
+  the ECO stage: the clk_il spread at the slow corner went from 0.739 ns on
+  the routed layout to 0.485 ns (record 025).
 - The partition's final stage reads its SPEF back, and checks each SRAM
   input with the SRAM's own antenna share (the strict deck found 0 markers
   in the partition's cell on a test layout, down from 22).
@@ -60,9 +69,10 @@ What changed since run 020:
   were added or are in progress (below).
 
 The figures in the table come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`). Run 022's clock figures are from its skew
-stage at commit `86ceb80`, on global-routing estimates, before routing. Rows
-that name run 020 describe the old top layout.
+one record per run in `runs/`). Run 025's figures are from the flow's own
+stage reports and probes at commits `6fc1f2c` and `4aeb294`, on the
+extraction of each stage's routed layout (record 025); they are not sign-off
+figures. Rows that name run 020 describe the old top layout.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -71,11 +81,11 @@ that name run 020 describe the old top layout.
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; gates: 7 probes in phase on an earlier clock tree stage netlist of this rebuild at both corners, in a scratch run with the SPEF annotation check off | `make sim-phase`, `make sim-phase-gates` | met on RTL; final netlist not yet run |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 023, sign-off on the kit's Liberty); top: no routed layout of run 022 yet (run 020: +0.041 ns on the old Liberty, -0.071 ns flat) | sign-off slack check; `make check-flat-timing` | partition met; top open |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 023); top: no routed layout yet; after the top's hold stage +0.051 ns (func, fast) and +0.055 ns (shift, fast) on placement estimates | sign-off slack check; hold stage reports | partition met; top open |
-| Insertion delay to any sink | 6.0 ns | 5.826 ns (slow, late arrival, global-routing estimate) | `make check-clock-tree FLAT_FROM=cts`, run 022 | met before routing |
-| Skew within each clock | 0.6 ns | slow: clk_il 0.433, clk_port 0.269, clk_sym 0.122, pclk 0.108 ns; fast: clk_il 0.537 ns | same, run 022 | met before routing |
-| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | worst pair 0.194 ns (slow), 0.165 ns (fast) | same, run 022 | met before routing |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 023, sign-off on the kit's Liberty); top +0.101 ns on the trim stage's extraction, slow corner alone (run 025, flow figure, not sign-off) | sign-off slack check; stage probes | partition met; top open until sign-off |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 023); top +0.051 ns (fast, both modes, hold stage's extraction) and +0.067 ns (slow, trim stage), run 025, flow figures | sign-off slack check; stage reports | partition met; top open until sign-off |
+| Insertion delay to any sink | 6.0 ns | 5.499 ns (slow, run 025, same database) | same | open until the final layout |
+| Skew within each clock | 0.6 ns | run 025, ECO stage's first pass, routed and extracted, slow corner: clk_il 0.485, clk_port 0.406, clk_sym 0.097, pclk 0.016 ns (routed before the pads: clk_il 0.739 ns); fast corner not measured on that database | `make check-clock-tree` with that stage's netlist and SPEF | open until the final layout |
+| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | run 025, same database, slow: worst pair 0.305 ns | same | open until the final layout |
 | Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,100 um2; top 29,144,300 um2 (run 020's floorplan, unchanged) | sign-off `goals` (partition); floorplan | met |
 | Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.9% / 49.4% on run 020's final layouts | `make check-utilization` | met on run 020; run 022 not final |
 | Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 020 | met |
@@ -98,17 +108,26 @@ inside the partition, shift-mode hold in the flow, the partition's final
 report on its own SPEF, the utilization band with its bad case, and CI.
 
 Open (each stands in `signoff/pending` with its figure where it is a target):
-- The top with run 022's tree is routed (0 router violations), but its ECO
-  stage stopped with GRT-0703 inside `repair_timing` (run 022's record), so
-  the size-only, polish, trim and final stages and the top's whole sign-off
-  run have not run on this tree. The ECO stage loads both corners in one
-  session, which the new tree's gates at the taps make unreliable for the
-  divided clocks, and its useful-skew buffers on the register file's read
-  data were made for the old tree. `make signoff` from an empty build
-  folder at one commit, which the closure asks for, has not been run.
-- The skew and insertion figures are from global-routing estimates; the
-  flat clock check on the final layout decides them. The latest sink has
-  0.17 ns of margin to 6.0 ns.
+- The top with run 022's tree is repaired after routing (run 025), but its
+  final stage and whole sign-off run had not ended at this commit, so the
+  top is not signed off on this tree; the flat timing, clock tree,
+  utilization, IR and strict antenna checks wait for that final layout.
+  `make signoff` from an empty build folder at one commit, which the closure
+  asks for, has not been run; by the stage times of runs 022 to 025 the top
+  alone takes about 6.5 hours at THREADS=8 (place 15 min, route 60, ECO 56,
+  size-only to hold stage about 70, final about 45, sign-off about 90), over
+  the six hours that the closure allows.
+- The polish stage's rule for partition-input nets near the slew limit does
+  not do what it was written for (record 025: at a lowered bound it lowered
+  the slew at 9 pins and raised it at 7) and is to be removed; the trim
+  stage's rule works (29 of 29 pins lower).
+- The ECO, size-only, polish and trim stages size and buffer on the
+  resizer's own placement estimates, not on the extraction they read
+  (record 025); each stage's figure on the extraction afterwards is the one
+  that counts.
+- The skew and insertion figures are from an intermediate routed layout
+  (run 025's first ECO pass, slow corner only); the flat clock check on the
+  final layout decides them.
 - The derated skew of register pairs in different regions is 0.71 ns by the
   plan's figures (specification 10.3), over 0.6 ns; the flat check measures
   nominal latencies.
@@ -118,10 +137,6 @@ Open (each stands in `signoff/pending` with its figure where it is a target):
   (run 020) have no fix yet: the partition's abstract gives its pins no
   antenna values, so the top cannot count the partition's side of those
   nets.
-- The polish and trim stages' rules for partition-input nets near the slew
-  limit are still untried on a layout that needs them.
-- The top's repairs after routing (ECO, polish) time shift mode only through
-  free test ports under the functional SDC.
 - Hand-off views: `make handoff` and its model check exist; the partition's
   views were made from run 023's layout and its models pass the check at
   every corner and mode (at most 0.0032 ns optimistic, 0.144 ns pessimistic,
