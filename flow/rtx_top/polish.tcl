@@ -18,8 +18,11 @@
 # hold, all on the extraction of the routed layout, and routes again only
 # the nets whose pins changed. Run 018's final layout still had fanout 9 at
 # the parent of a split leaf and 2.727 ns at one partition-input antenna
-# cell: a full parent is now split first, and partition-input nets within
-# 15% of the slew limit get a buffer after repair_design.
+# cell: a full parent is now split first. A rule that buffered
+# partition-input nets within 15% of the slew limit was removed: it fired
+# on nothing at its bound on run 025's layout, and at a lowered bound it
+# raised the slew at 7 of the 16 pins it named (record 025). The trim stage
+# upsizes the drivers of those nets instead.
 
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source $level_setup
@@ -37,15 +40,6 @@ set clock_slew_slow 0.18
 # used 10 on placement estimates and its routed result missed by up to 23%.
 set slew_margin 30
 set cap_margin  20
-# Slew at a partition's input antenna cell that gets a buffer beside the
-# driver after repair_design: 85% of the slow corner's limit of 2.507 ns.
-set partition_slew_bound [expr {0.85 * 2.507}]
-# PARTITION_SLEW_BOUND (ns) lowers the bound for a trial that shows the rule
-# at work on a layout whose nets all lie below 85% of the limit.
-if { [info exists ::env(PARTITION_SLEW_BOUND)] } {
-  set partition_slew_bound $::env(PARTITION_SLEW_BOUND)
-}
-
 # ----------------------------------------------------------------------------
 # Extraction, one SPEF a corner, in a child session (see resize.tcl)
 # ----------------------------------------------------------------------------
@@ -322,25 +316,6 @@ proc buffer_slow_nets { report cell } {
       continue
     }
     dict set nets [get_full_name $net] [list $net $driver]
-  }
-  # Nets into the partitions' inputs within the margin of the limit. Run
-  # 018's size-only database gave net22691 (an sg13g2_buf_4 to three
-  # partitions) 2.402 ns at antenna_partition_781/A, and its final layout
-  # 2.727 ns at sign-off against 2.507: the final stage's antenna rounds and
-  # extraction add to these long nets, so they get the buffer too.
-  foreach pin [get_pins -quiet antenna_partition_*/A] {
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= $::partition_slew_bound } {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if { $driver eq "" } {
-      puts "polish: slew at [get_full_name $pin] has no driver to relieve, left as it is"
-      continue
-    }
-    dict set nets [get_full_name $net] [list $net $driver]
-    puts "polish: [get_full_name $pin] [format %.3f $slew] ns, over [format %.3f $::partition_slew_bound]"
   }
   set count 0
   dict for {name entry} $nets {
