@@ -223,7 +223,9 @@ $(T)/hold_fix/rtx_top.odb: $(T)/hold_fix/inputs.sha | $(T)/trim/rtx_top.odb $(P)
 	$(call run_openroad,flow/rtx_top/hold_fix.tcl,$(T)/hold_fix_func,MODE=func CORNER=fast)
 	$(call run_openroad,flow/rtx_top/hold_fix.tcl,$(@D),MODE=shift CORNER=fast)
 
-$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb,$(CONSTRAINTS) flow/lib/final.tcl))
+# Fill and stream, after antenna rounds and a setup pass on the extraction
+# that time the partition by its routed views (flow/rtx_top/final.tcl)
+$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/final.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb

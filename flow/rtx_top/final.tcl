@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_root lib final.tcl]
 
+# The partition is timed by its routed views, as sign-off times it, not by
+# the models of its built tree that the stages before routing read.
+set extra_libs [list [file join $partition_views rtx_partition_$corner.lib]]
+set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
+source [file join $flow_root rtx_top eco_nets.tcl]
 open_stage hold_fix
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -92,12 +97,12 @@ proc lift_metal2_runs { names } {
   return $lifted
 }
 
-proc top_antenna_rounds { rounds } {
+proc top_antenna_rounds { rounds {tag round} } {
   set dir [stage_dir final]
   set previous {}
   set lifted {}
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set report $dir/antenna_round$round.rpt
+    set report $dir/antenna_$tag$round.rpt
     if { [check_antennas -report_file $report] == 0 } {
       return
     }
@@ -120,7 +125,7 @@ proc top_antenna_rounds { rounds } {
       repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
     }
     set previous $nets
-    detailed_route -output_drc $dir/drc_round$round.rpt -verbose 1
+    detailed_route -output_drc $dir/drc_$tag$round.rpt -verbose 1
   }
   if { [check_antennas -report_file $dir/antenna_left.rpt] != 0 } {
     puts "antenna violations remain, see $dir/antenna_left.rpt"
@@ -134,6 +139,246 @@ proc top_antenna_rounds { rounds } {
 # to add up on the partition's side.
 repair_macro_inputs
 top_antenna_rounds 5
+
+# ----------------------------------------------------------------------------
+# Setup after the antenna rounds, on the extraction
+# ----------------------------------------------------------------------------
+# Run 025's hold stage read +0.101 ns of setup at the slow corner on its
+# extraction; its final stage, after four antenna rounds (134, 17, 5 nets),
+# read -0.076 ns (4 endpoints, -0.277 ns in all), from
+# u_interleaver.u_port4.read_lane[0] to u_staging.gen_line[2] byte_q[3]:
+# its flop (sg13g2_sdfrbpq_1) drove 126 fF in 0.869 ns, an sg13g2_nand2_2
+# 252 fF in 1.019 ns and an sg13g2_inv_1 113 fF in 0.584 ns. The diodes
+# and rerouted wires had loaded gates that the stages before sized for
+# shorter wires. Here the layout is extracted in a child session, and on
+# each path below the margin every stage that takes 0.2 ns or more is
+# given drive by the load it sees on the extraction:
+#   - an inverter or buffer goes to the smallest size that drives at most
+#     30 fF a unit of drive (sg13g2_inv_1 at 113 fF becomes sg13g2_inv_4);
+#   - any other cell with 60 fF or more gets a buffer beside it, sized by
+#     the same rule (4 to 16), that takes over all its loads;
+#   - any other cell below 60 fF goes to its next size, where there is one.
+# The changed nets are routed again, and the antenna rounds repeat on them.
+# A second round runs if the first leaves the margin unmet.
+set setup_fix_margin 0.02
+
+proc fix_extract_apart { odb spef } {
+  set dir [file dirname $spef]
+  set script [open $dir/setup_fix_extract.tcl w]
+  puts $script "source [list $::level_setup]"
+  puts $script "read_kit_libs [list $::corner] [list $::macros] [list $::extra_libs]"
+  puts $script "read_db [list $odb]"
+  puts $script "set_kit_rc"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file [list $::kit_rcx_rules]"
+  puts $script "adjust_rc -cc_factor $::cap_scale($::corner) -gndc_factor $::cap_scale($::corner)"
+  puts $script "write_spef [list $spef.tmp]"
+  close $script
+  exec openroad -threads [ord::thread_count] -no_init -exit -log $dir/setup_fix_extract.log \
+    $dir/setup_fix_extract.tcl > $dir/setup_fix_extract.out 2>@1
+  if { ![file exists $spef.tmp] } {
+    error "final: no SPEF from the extraction, see $dir/setup_fix_extract.log"
+  }
+  file rename -force $spef.tmp $spef
+}
+
+# Cell family and drive of a kit cell: sg13g2_nand2_2 -> nand2 2
+proc cell_drive { master } {
+  if { [regexp {^sg13g2_(.+)_([0-9]+)$} $master -> family drive] } {
+    return [list $family $drive]
+  }
+  return {}
+}
+
+proc kit_sizes { family } {
+  set sizes {}
+  foreach cell [get_lib_cells -quiet sg13g2_${family}_*] {
+    set name [get_name $cell]
+    if { [regexp "^sg13g2_${family}_(\[0-9\]+)\$" $name -> drive] && $name ni $::dont_use } {
+      lappend sizes $drive
+    }
+  }
+  return [lsort -integer -unique $sizes]
+}
+
+# The smallest size that drives at most 30 fF a unit, or the largest
+proc size_for_load { sizes load_ff } {
+  foreach size $sizes {
+    if { $load_ff <= 30.0 * $size } {
+      return $size
+    }
+  }
+  return [lindex $sizes end]
+}
+
+# Driver stages of the failing paths, read from the report: output pin,
+# cell, load (fF) and stage delay (ns). A line of an output pin reads
+# "cap delay time edge pin (cell)"; an input pin's has no capacitance.
+proc failing_stages { report margin } {
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -fields {capacitance} -digits 4 > $report
+  set stages [dict create]
+  set paths 0
+  set unknown 0
+  set file [open $report]
+  set start ""
+  set in_data 0
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^Startpoint: (\S+)} $line -> start] } {
+      incr paths
+      set in_data 0
+      continue
+    }
+    if { [string match "*data arrival time*" $line] } {
+      set in_data 0
+      continue
+    }
+    if { ![regexp {^\s+(?:([0-9.]+)\s+)?([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)\s*$} \
+             $line -> cap delay time pin cell] } {
+      continue
+    }
+    # the data part starts at the startpoint's output (a flop's Q) or port
+    if { !$in_data } {
+      if { $pin eq $start || ([string first "$start/" $pin] == 0 && $cap ne "") } {
+        set in_data 1
+      } else {
+        continue
+      }
+    }
+    if { $cap eq "" || ![string match sg13g2_* $cell] } {
+      continue
+    }
+    set inst_pin [get_pins -quiet $pin]
+    if { $inst_pin eq "" } {
+      incr unknown
+      continue
+    }
+    # the report gives the library's unit of capacitance; the rules use fF
+    set cap [expr {$cap * [sta::unit_scale capacitance] / 1e-15}]
+    if { ![dict exists $stages $pin] || [lindex [dict get $stages $pin] 2] < $delay } {
+      dict set stages $pin [list $cell $cap $delay]
+    }
+  }
+  if { $unknown > 0 } {
+    puts "final: $unknown stage lines name a pin that get_pins does not find"
+  }
+  close $file
+  puts "final: $paths paths below $margin ns, [dict size $stages] driver stages on them"
+  return $stages
+}
+
+proc drive_failing_stages { stages round } {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {pin entry} $stages {
+    lassign $entry cell cap delay
+    if { $delay < 0.2 } {
+      continue
+    }
+    set sta_pin [get_pins $pin]
+    set inst_name [get_full_name [get_cells -of_objects $sta_pin]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    # the clock tree is the tree stage's; only data cells are changed
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isFixed] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set parts [cell_drive $master]
+    if { $parts eq "" } {
+      continue
+    }
+    lassign $parts family drive
+    set sizes [kit_sizes $family]
+    if { $family in {inv buf} } {
+      set size [size_for_load $sizes $cap]
+      if { $size > $drive } {
+        replace_cell $inst_name sg13g2_${family}_$size
+        incr count
+        puts [format "final: %s %s at %.1f fF, %.3f ns, now %s" $inst_name $master $cap $delay sg13g2_${family}_$size]
+      }
+    } elseif { $cap >= 60.0 } {
+      set size [size_for_load [kit_sizes buf] $cap]
+      set size [expr {max($size, 4)}]
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      if { [llength $loads] == 0 } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      incr count
+      insert_buffer -buffer_cell sg13g2_buf_$size -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name setup_fix_${round}_$count -net_name setup_fix_net_${round}_$count
+      puts [format "final: %s %s at %.1f fF, %.3f ns, sg13g2_buf_%d beside it" $inst_name $master $cap $delay $size]
+    } else {
+      set larger [lmap size $sizes { if { $size <= $drive } continue; set size }]
+      if { [llength $larger] > 0 } {
+        replace_cell $inst_name sg13g2_${family}_[lindex $larger 0]
+        incr count
+        puts [format "final: %s %s at %.1f fF, %.3f ns, now %s" $inst_name $master $cap $delay \
+          sg13g2_${family}_[lindex $larger 0]]
+      }
+    }
+  }
+  return $count
+}
+
+proc final_setup_fix { margin rounds } {
+  set dir [stage_dir final]
+  set summary [open $dir/setup_fix.txt w]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    write_db $dir/setup_fix_$round.odb
+    set spef $dir/setup_fix_$round.$::corner.spef
+    fix_extract_apart $dir/setup_fix_$round.odb $spef
+    read_spef $spef
+    set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set line [format "round %d: setup %.3f ns before" $round $wns]
+    puts $line
+    puts $summary $line
+    report_checks -path_delay max -group_path_count 5 -fields {capacitance slew} -digits 3 \
+      > $dir/setup_fix_${round}_before.rpt
+    file delete $dir/setup_fix_$round.odb
+    if { $wns >= $margin } {
+      break
+    }
+    set stages [failing_stages $dir/setup_fix_${round}_paths.rpt $margin]
+    global_route -start_incremental
+    set before [top_snapshot]
+    set changed [drive_failing_stages $stages $round]
+    puts $summary "round $round: [dict size $stages] driver stages on the failing paths, $changed changed"
+    if { $changed == 0 } {
+      global_route -end_incremental
+      break
+    }
+    detailed_placement
+    check_placement
+    set nets [top_changed_nets $before]
+    puts $summary "round $round: nets routed again: [llength $nets]"
+    foreach net $nets {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $dir/drc_setup_fix_$round.rpt -verbose 1
+    top_antenna_rounds 3 setup_fix_${round}_round
+  }
+  close $summary
+}
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# scan_en and test_mode held as sign-off's functional mode holds them
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+final_setup_fix $setup_fix_margin 2
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_macro_inputs
 
 # Filler cells, the largest first. With sg13g2_fill_1 and sg13g2_fill_2
