@@ -52,11 +52,14 @@ define hash_inputs
 endef
 
 # run_openroad: script, log folder, environment
+# Each session's wall time goes to build/stage_times.txt, for the run table.
 define run_openroad
 	@mkdir -p $(2)
 	@echo "openroad $(1)"
-	@$(3) $(OPENROAD) -log $(2)/run.log $(1) > $(2)/stdout.log 2>&1 || \
-	  { grep -E "ERROR|Error" $(2)/stdout.log | tail -5; echo "failed: $(1), log $(2)/run.log"; exit 1; }
+	@start=$$(date +%s); \
+	$(3) $(OPENROAD) -log $(2)/run.log $(1) > $(2)/stdout.log 2>&1 || \
+	  { grep -E "ERROR|Error" $(2)/stdout.log | tail -5; echo "failed: $(1), log $(2)/run.log"; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
 endef
 
 # openroad_stage: level, stage, upstream stage, upstream output, extra inputs
@@ -431,34 +434,60 @@ ci:
 # Both levels to GDS, the sign-off command on each (the partition first, as
 # the top's levels check reads its run), then the project's own checks of
 # what the command does not measure. Every step runs, and the closing line
-# counts them.
+# counts them. Each step waits only for what it reads, so that with
+# make -j3 signoff the partition's sign-off runs beside the top's layout,
+# and the top's strict antenna deck and scan simulation beside its sign-off.
 SIGNOFF_STEPS := signoff-partition signoff-top check-flat-timing check-clock-tree check-antenna-strict \
                  check-utilization check-ir scan-sim-final sim-fourstate sim-phase sim-phase-gates-final
 
-signoff-partition: $(P)/final/rtx_partition.odb
+# A step that make signoff runs is called with SIGNOFF_BUILT=1 in a make of
+# its own, after this make has built what it reads, so that two steps never
+# hash the same stage at once.
+SIGNOFF_PARTITION_INPUTS := $(if $(SIGNOFF_BUILT),,$(P)/final/rtx_partition.odb)
+SIGNOFF_TOP_INPUTS       := $(if $(SIGNOFF_BUILT),,$(T)/final/rtx_top.odb $(P)/views/rtx_partition_slow.lib)
+
+signoff-partition: $(SIGNOFF_PARTITION_INPUTS)
 	$(SIGNOFF) signoff/rtx_partition.toml
 
-signoff-top: $(T)/final/rtx_top.odb $(P)/views/rtx_partition_slow.lib
+signoff-top: $(SIGNOFF_TOP_INPUTS)
 	$(SIGNOFF) signoff/rtx_top.toml
 
-scan-sim-final: $(P)/final/rtx_partition.odb $(T)/final/rtx_top.odb
+scan-sim-final: $(SIGNOFF_PARTITION_INPUTS) $(SIGNOFF_TOP_INPUTS)
 	$(MAKE) --no-print-directory scan-sim STAGE=final
 
 # The final netlists with delays from the sign-off runs' parasitics
-sim-phase-gates-final: $(P)/final/rtx_partition.odb $(T)/final/rtx_top.odb
+sim-phase-gates-final: $(SIGNOFF_PARTITION_INPUTS) $(SIGNOFF_TOP_INPUTS)
 	$(MAKE) --no-print-directory sim-phase-gates STAGE=final
 
-signoff: $(P)/final/rtx_partition.odb $(P)/views/rtx_partition_slow.lib $(T)/final/rtx_top.odb
-	@mkdir -p $(BUILD)/signoff_steps; rm -f $(BUILD)/signoff_steps/result; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
-	    echo "PASS $$step" | tee -a $(BUILD)/signoff_steps/result; \
-	  else \
-	    echo "FAIL $$step, log $(BUILD)/signoff_steps/$$step.log" | tee -a $(BUILD)/signoff_steps/result; \
-	  fi; \
-	done; \
-	passed=$$(grep -c '^PASS' $(BUILD)/signoff_steps/result); \
-	failed=$$(grep -c '^FAIL' $(BUILD)/signoff_steps/result); \
+SIGNOFF_DIR     := $(BUILD)/signoff_steps
+SIGNOFF_RESULTS := $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_DIR)/$(step).result)
+SIGNOFF_RUNS    := $(SIGNOFF_DIR)/signoff-partition.result $(SIGNOFF_DIR)/signoff-top.result
+
+# What each step reads
+$(SIGNOFF_DIR)/signoff-partition.result:     $(P)/final/rtx_partition.odb
+$(SIGNOFF_DIR)/signoff-top.result:           $(T)/final/rtx_top.odb $(P)/views/rtx_partition_slow.lib \
+                                             $(SIGNOFF_DIR)/signoff-partition.result
+$(SIGNOFF_DIR)/check-flat-timing.result:     $(SIGNOFF_RUNS)
+$(SIGNOFF_DIR)/check-clock-tree.result:      $(SIGNOFF_RUNS)
+$(SIGNOFF_DIR)/check-ir.result:              $(SIGNOFF_RUNS)
+$(SIGNOFF_DIR)/sim-phase-gates-final.result: $(SIGNOFF_RUNS)
+$(SIGNOFF_DIR)/check-antenna-strict.result:  $(T)/final/rtx_top.odb
+$(SIGNOFF_DIR)/check-utilization.result:     $(P)/final/rtx_partition.odb $(T)/final/rtx_top.odb
+$(SIGNOFF_DIR)/scan-sim-final.result:        $(P)/final/rtx_partition.odb $(T)/final/rtx_top.odb
+
+# A step never fails here, so that the others go on; its line says how it
+# ended and how long it took.
+$(SIGNOFF_RESULTS): FORCE
+	@mkdir -p $(@D)
+	@step=$(basename $(@F)); start=$$(date +%s); rm -f $@; \
+	if $(MAKE) --no-print-directory $$step SIGNOFF_BUILT=1 > $(@D)/$$step.log 2>&1; then \
+	  verdict="PASS $$step"; else verdict="FAIL $$step, log $(@D)/$$step.log"; fi; \
+	echo "$$verdict ($$(( $$(date +%s) - start )) s)" | tee $@
+
+signoff: $(SIGNOFF_RESULTS)
+	@cat $(SIGNOFF_RESULTS) > $(SIGNOFF_DIR)/result
+	@passed=$$(grep -c '^PASS' $(SIGNOFF_DIR)/result); \
+	failed=$$(grep -c '^FAIL' $(SIGNOFF_DIR)/result); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]
 

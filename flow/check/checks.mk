@@ -283,8 +283,11 @@ define handoff_model_check
 	exit $$status
 endef
 
+# HANDOFF_LEVELS=rtx_partition checks one level, while the other has no views
+HANDOFF_LEVELS ?= rtx_partition rtx_top
+
 check-handoff-model:
-	$(call handoff_model_check,rtx_partition rtx_top,func shift,slow typ fast,,$(HANDOFF_CHECK))
+	$(call handoff_model_check,$(HANDOFF_LEVELS),func shift,slow typ fast,,$(HANDOFF_CHECK))
 
 # Pin sides and supply layers of both hand-off abstracts
 check-handoff-pins:
