@@ -26,3 +26,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 023,partition-clock-tree,rtx_partition,final,3.064,0.000,0.032,0,0,541110,51.8,a167357
 024,handoff-views,rtx_partition,final,,,,,,,,72aaa78
 025,top-eco-hold,rtx_top,hold_fix,0.101,0.000,0.051,0,0,,,4aeb294
+026,rebuild,rtx_partition,final,3.064,0.000,0.032,0,0,541112,,904baee
+026,rebuild,rtx_top,eco,-1.119,,-0.012,,0,,,904baee

@@ -3,7 +3,7 @@ rtx_partition,bench_bypass_bytes_per_kcycle,4000
 rtx_partition,bench_bytes_per_kcycle,3578
 rtx_partition,bench_mixed_bytes_per_kcycle,3795
 rtx_partition,bench_staggered_bytes_per_kcycle,3445
-rtx_partition,cell_area_um2,542014
+rtx_partition,cell_area_um2,541112
 rtx_partition,core_area_um2,2.94159e+06
 rtx_partition,die_area_um2,2.99412e+06
 rtx_partition,excepted_endpoints,6
@@ -15,7 +15,7 @@ rtx_partition,power_mw,14.8187
 rtx_partition,setup_slack_ns,3.06434
 rtx_partition,synth_cells,22228
 rtx_partition,timed_endpoints,21797
-rtx_partition,wire_length_um,1.60183e+06
+rtx_partition,wire_length_um,1.60895e+06
 rtx_top,bench_bypass_bytes_per_kcycle,4000
 rtx_top,bench_bytes_per_kcycle,3578
 rtx_top,bench_mixed_bytes_per_kcycle,3795

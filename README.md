@@ -22,20 +22,22 @@ routed partition is in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off at this commit.** The top with the new clock distribution
-(run 022) is now repaired after routing (run 025): the ECO stage runs one
-mode and corner a session, pads the clock groups again on the routed
-extraction, and buffers weak drivers of long nets; the size-only, polish
-and trim stages follow, and a new hold stage at the fast corner. On the
-extraction of the trim and hold stages' layouts, one corner a session,
-setup is +0.101 ns (slow) and hold +0.051 ns (fast, both modes) and
-+0.067 ns (slow). The final stage and the top's whole sign-off run on this
-layout had not ended when this commit was made. The partition passes the
-whole sign-off command on its new tree (run 023). The last top layout that
-passed the sign-off command is run 020's (`SIGNOFF PASS rtx_top: 30
-passed`, commit `8326cad`), built on the old tree, which missed the skew
-target, and timed by the command's default standard-cell Liberty, which
-the configuration no longer uses (see below).
+**Not signed off at this commit.** The build folder of runs 022 to 025 was
+lost with its machine, and run 026 (`runs/026_rebuild.rst`) rebuilt both
+levels from committed files at `THREADS=8`. The rebuild repeats the earlier
+results: the partition passes the whole sign-off command again with run
+023's figures (`SIGNOFF PASS rtx_partition: 29 passed`, setup +3.064 ns,
+hold +0.032 ns), its hand-off models pass their check at every corner and
+mode, and the top's ECO sessions give run 025's figures to the last digit.
+The top's final stage now has a setup pass after its antenna rounds, on a
+child session's extraction (commit `1594261`), for the -0.076 ns that run
+025's final stage read; the pass was tried on the rebuilt routed database
+(record 026) but the top's final stage, its whole sign-off run and the
+flat checks on its final layout did not run at this commit. The last top
+layout that passed the sign-off command is run 020's (`SIGNOFF PASS
+rtx_top: 30 passed`, commit `8326cad`), built on the old tree, which
+missed the skew target, and timed by the command's default standard-cell
+Liberty, which the configuration no longer uses (see below).
 
 What changed since run 020:
 - A new clock distribution (run 022, `runs/022_top_clock_tree.rst`, the
@@ -81,8 +83,8 @@ figures. Rows that name run 020 describe the old top layout.
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; gates: 7 probes in phase on an earlier clock tree stage netlist of this rebuild at both corners, in a scratch run with the SPEF annotation check off | `make sim-phase`, `make sim-phase-gates` | met on RTL; final netlist not yet run |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 023, sign-off on the kit's Liberty); top +0.101 ns on the trim stage's extraction, slow corner alone (run 025, flow figure, not sign-off) | sign-off slack check; stage probes | partition met; top open until sign-off |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 023); top +0.051 ns (fast, both modes, hold stage's extraction) and +0.067 ns (slow, trim stage), run 025, flow figures | sign-off slack check; stage reports | partition met; top open until sign-off |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (runs 023 and 026, sign-off on the kit's Liberty); top +0.101 ns on the trim stage's extraction, slow corner alone (run 025, flow figure, not sign-off), and -0.076 ns on run 025's final stage after its antenna rounds (4 endpoints), for which the final stage now has a setup pass, not yet run in a final stage | sign-off slack check; stage probes | partition met; top open until sign-off |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (runs 023 and 026); top +0.051 ns (fast, both modes, hold stage's extraction) and +0.067 ns (slow, trim stage), run 025, flow figures | sign-off slack check; stage reports | partition met; top open until sign-off |
 | Insertion delay to any sink | 6.0 ns | 5.499 ns (slow, run 025, same database) | same | open until the final layout |
 | Skew within each clock | 0.6 ns | run 025, ECO stage's first pass, routed and extracted, slow corner: clk_il 0.485, clk_port 0.406, clk_sym 0.097, pclk 0.016 ns (routed before the pads: clk_il 0.739 ns); fast corner not measured on that database | `make check-clock-tree` with that stage's netlist and SPEF | open until the final layout |
 | Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | run 025, same database, slow: worst pair 0.305 ns | same | open until the final layout |
@@ -94,7 +96,7 @@ figures. Rows that name run 020 describe the old top layout.
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `fbc6265` | met (not rerun since the RTL change) |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, commit `fbc6265` | met (not rerun since the RTL change) |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks (run 023); top: no run on run 022's tree | `signoff run` | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks passed and 5 not applicable (run 026, signoff 1.6d, commit `904baee`; run 023 at `a167357` gave the same figures); top: no run on run 022's tree | `signoff run` | partition met; top open |
 
 ## What is closed and what is open
 
@@ -105,22 +107,23 @@ both modes, a clock distribution that meets the skew and insertion targets
 before routing at both corners, sign-off on the kit's own Liberty, the cause
 of the gap between the flat check and sign-off, the strict antenna markers
 inside the partition, shift-mode hold in the flow, the partition's final
-report on its own SPEF, the utilization band with its bad case, and CI.
+report on its own SPEF, the utilization band with its bad case, the
+partition-input slew rules (the polish stage's was removed, the trim
+stage's works; record 025), and CI.
 
 Open (each stands in `signoff/pending` with its figure where it is a target):
-- The top with run 022's tree is repaired after routing (run 025), but its
-  final stage and whole sign-off run had not ended at this commit, so the
-  top is not signed off on this tree; the flat timing, clock tree,
-  utilization, IR and strict antenna checks wait for that final layout.
-  `make signoff` from an empty build folder at one commit, which the closure
-  asks for, has not been run; by the stage times of runs 022 to 025 the top
-  alone takes about 6.5 hours at THREADS=8 (place 15 min, route 60, ECO 56,
-  size-only to hold stage about 70, final about 45, sign-off about 90), over
-  the six hours that the closure allows.
-- The polish stage's rule for partition-input nets near the slew limit does
-  not do what it was written for (record 025: at a lowered bound it lowered
-  the slew at 9 pins and raised it at 7) and is to be removed; the trim
-  stage's rule works (29 of 29 pins lower).
+- The top with run 022's tree is repaired after routing (runs 025 and
+  026), but its final stage with the new setup pass, its whole sign-off run
+  and the flat timing, clock tree, utilization, IR and strict antenna
+  checks on its final layout have not run, so the top is not signed off on
+  this tree. `make signoff` from an empty build folder at one commit, which
+  the closure asks for, has not been run. By run 026's stage times the
+  top's layout takes about six hours at THREADS=8 before its sign-off
+  (routing 114 minutes with other work beside it, ECO about 100, final
+  about 80 to 110), and the top's sign-off run about 90 minutes more, over
+  the six hours that the closure allows. `make -j3 signoff` now runs the
+  partition's sign-off beside the top's layout and the top's antenna deck
+  beside its sign-off (commit `7f56601`).
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -207,7 +210,7 @@ The run of `03c2297` used a copy whose Makefile also timed each step. The
 earlier figure of about 30 minutes for that structure, at commit `201e05e`,
 was not seen again here.
 
-`make signoff` builds both levels to GDS (synthesis, floorplan, power grid,
+`make -j3 signoff` builds both levels to GDS (synthesis, floorplan, power grid,
 placement with scan, clock tree, at the top a skew stage at the fast
 corner and hold in each mode and corner
 alone, routing with antennas, an ECO stage that repairs the routed layout
@@ -223,7 +226,11 @@ credit on the top's GDS (`flow/check/antenna_strict.py`; on run 020's GDS it fou
 the final netlists, the four-state and phase simulations, and the phase
 simulation of the final netlists at the slow and fast corners (`make
 sim-phase-gates`, delays from OpenSTA's SDF on the sign-off parasitics); it
-ends with `N passed, N failed`. Every stage is redone when the content of its inputs
+ends with `N passed, N failed`. Each step waits only for what it reads and
+prints its wall time; with `-j3` the partition's sign-off runs beside the
+top's layout, and the top's strict antenna deck and scan simulation beside
+its sign-off. Each OpenROAD session's wall time is appended to
+`build/stage_times.txt`. Every stage is redone when the content of its inputs
 changes (`THREADS` is part of that content and is pinned at 8). Other
 targets: `make partition`, `make top`, `make views`, `make handoff` (the
 views for chip integration, described in `doc/integration.rst`, with
