@@ -109,17 +109,27 @@ folder)::
    eco: 1192 instances added, resized, moved or connected otherwise
    detailed routing: 9668 -> 2606 -> 2415 -> 9 -> 0 violations
 
-The first antenna round after the edits found 78 nets and the second 10.
-The trial's second extraction, which gives the figure after the edits, had
-not been reached when this record was written, so the effect of the pass on
-this layout is not measured here.
+The antenna rounds after the edits found 78, 10 and 1 nets. The second
+extraction, after those rounds, read::
+
+   round 2: setup -0.827 ns before
+
+so one round of the pass took the worst slack from -1.817 to -0.827 ns on
+this layout, where the ECO stage's first session reaches -1.119 ns. The
+trial was stopped in its second round of edits (at 08:24), so no figure
+after that round exists. It shows the pass working on a routed top
+database; its effect on the final stage's layout, whose misses are few and
+small (run 025: 4 endpoints, -0.076 ns), is measured only when the final
+stage runs.
 
 Where the main run stood
 ------------------------
 
-The main run went on from the ECO stage to the size-only stage (07:29);
-its later stages (polish, trim, hold, final) had not run when this record
-was written. The routed layout (``build/rtx_top/route/layout.png``) is in
+The main run went on from the ECO stage to the size-only stage (07:29 to
+07:56), which repeated run 025's figures (setup at the slow corner -1.098
+ns before, -0.046 on the resizer's estimate, 309 nets routed again, -0.235
+ns on the extraction after). The polish stage had started at 07:56; the
+trim, hold and final stages had not run when this record was written. The routed layout (``build/rtx_top/route/layout.png``) is in
 ``runs/026_top_route.png``.
 
 Open after this run

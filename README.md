@@ -31,8 +31,9 @@ hold +0.032 ns), its hand-off models pass their check at every corner and
 mode, and the top's ECO sessions give run 025's figures to the last digit.
 The top's final stage now has a setup pass after its antenna rounds, on a
 child session's extraction (commit `1594261`), for the -0.076 ns that run
-025's final stage read; the pass was tried on the rebuilt routed database
-(record 026) but the top's final stage, its whole sign-off run and the
+025's final stage read; one round of the pass, tried on the rebuilt routed
+database before the ECO stage, took its setup from -1.817 to -0.827 ns
+(record 026), but the top's final stage, its whole sign-off run and the
 flat checks on its final layout did not run at this commit. The last top
 layout that passed the sign-off command is run 020's (`SIGNOFF PASS
 rtx_top: 30 passed`, commit `8326cad`), built on the old tree, which
