@@ -28,7 +28,7 @@ rtx_top,exceptions,16
 rtx_top,hold_slack_ns,0.051419
 rtx_top,max_delays_ns,58.695
 rtx_top,period_ns,8.695
-rtx_top,power_mw,165.796
+rtx_top,power_mw,180.804
 rtx_top,setup_slack_ns,0.041254
 rtx_top,synth_cells,37607
 rtx_top,timed_endpoints,42769
