@@ -201,5 +201,5 @@ Open after this run
 * The top's hand-off views and their model check; release 1.0.
 * One ``make signoff`` from an empty build folder: this run went on from
   run 026's build. By the two runs' stage times, the top's layout alone
-  took about 7 hours at ``THREADS=8`` on this machine (run 026 to the
+  took about 8.5 hours at ``THREADS=8`` on this machine (run 026 to the
   size-only stage 5 h 16 min, this run 3 h 15 min after it).

@@ -28,3 +28,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 025,top-eco-hold,rtx_top,hold_fix,0.101,0.000,0.051,0,0,,,4aeb294
 026,rebuild,rtx_partition,final,3.064,0.000,0.032,0,0,541112,,904baee
 026,rebuild,rtx_top,eco,-1.119,,-0.012,,0,,,904baee
+027,top-final,rtx_partition,final,3.064,0.000,0.032,0,0,541112,51.8,44e28b3
+027,top-final,rtx_top,final,0.028,0.000,0.041,0,0,1131300,49.4,44e28b3

@@ -12,35 +12,42 @@ the APB registers on the south side. The partitions run on clk_port
 (clk_il / 2). The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-<img src="runs/020_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
+<img src="runs/027_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
 
-*The top of run 020, routed and filled, the last layout that passed the
-sign-off command (on its old clock tree): the four partitions along the
-north edge, the eight banks in two rows facing their channel, the top's
-logic between them and the pins on the west, east and south edges. The
-routed partition is in `runs/010_partition_final.png`.*
+*The top of run 027, routed and filled on run 022's clock tree: the four
+partitions along the north edge, the eight banks in two rows facing their
+channel, the top's logic between them and the pins on the west, east and
+south edges. Its routed clock nets are in `runs/027_top_clock_final.png`,
+the routed partition in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off at this commit.** The build folder of runs 022 to 025 was
-lost with its machine, and run 026 (`runs/026_rebuild.rst`) rebuilt both
-levels from committed files at `THREADS=8`. The rebuild repeats the earlier
-results: the partition passes the whole sign-off command again with run
-023's figures (`SIGNOFF PASS rtx_partition: 29 passed`, setup +3.064 ns,
-hold +0.032 ns), its hand-off models pass their check at every corner and
-mode, and the top's ECO sessions give run 025's figures to the last digit.
-The top's final stage now has a setup pass after its antenna rounds, on a
-child session's extraction (commit `1594261`), for the -0.076 ns that run
-025's final stage read; one round of the pass, tried on the rebuilt routed
-database before the ECO stage, took its setup from -1.817 to -0.827 ns
-(record 026), but the top's final stage, its whole sign-off run and the
-flat checks on its final layout did not run at this commit. The last top
-layout that passed the sign-off command is run 020's (`SIGNOFF PASS
-rtx_top: 30 passed`, commit `8326cad`), built on the old tree, which
-missed the skew target, and timed by the command's default standard-cell
-Liberty, which the configuration no longer uses (see below).
+**Not signed off at this commit.** Run 027 (`runs/027_top_final.rst`)
+took the top built by run 026 through its polish, trim, hold and final
+stages at commit `44e28b3` and ran `make THREADS=8 -j3 signoff` on both
+final layouts. The partition passes the sign-off command
+(`SIGNOFF PASS rtx_partition: 30 passed`). The top passed every check of
+the command but one (`SIGNOFF FAIL rtx_top: 30 passed; failed: record`):
+the slack check at every corner and mode (worst setup +0.028 ns, slow,
+functional; worst hold +0.041 ns, fast), routing, LVS, the kit's antenna
+and DRC decks and the rest; `record` failed because `runs/signoff.csv`
+held run 020's power (165.8 mW) and this layout reads 180.8 mW. The
+figure was recorded (`--only power --record`, commit `f6001c3`), and a
+whole sign-off run of the top at that figure had not ended when this was
+written. The project's own checks on the final layouts pass, except the
+strict antenna deck: flat timing across both levels in both modes at both
+corners, the clock tree at both corners (clk_il spread 0.493 ns at the
+slow corner against 0.6, latest sink 5.487 ns against 6.0), utilization
+and channels, the IR drop of both levels added, the scan shift and
+four-state and phase simulations. The kit's antenna deck without its
+diode credit finds 22 markers at two gates of the top, each just over its
+ratio because OpenROAD's antenna check leaves out the gate's Metal1 pin
+(record 027); its fix in the top's final stage is not made yet. The
+gate-level phase simulation of the final netlists was running when this
+was written.
 
-What changed since run 020:
+What changed since run 020, the last top layout that passed the sign-off
+command (on its old clock tree, commit `8326cad`):
 - A new clock distribution (run 022, `runs/022_top_clock_tree.rst`, the
   specification's section 10 and its review in `doc/design_review.rst`
   section 5): one clk_port gate per partition region in the RTL, a trunk and
@@ -53,29 +60,27 @@ What changed since run 020:
   every corner, as the flow and the flat checks do. The command's default,
   the flow platform's copy (0.1.3), gives every input pin a capacitance range
   of one value and timed run 020's top 0.112 ns better than the kit's file
-  (`runs/021_flat_timing_gap.rst`). With the kit's file, the partition's
-  slack check and the flat check now agree to the last digit.
+  (`runs/021_flat_timing_gap.rst`). With the kit's file, the sign-off slack
+  and the flat check agree to the last digit (run 027: +0.028 ns both).
 - The flow repairs shift-mode hold and removal in sessions of their own
   (the top's hold, ECO and fast-corner hold stages, the partition's ECO
   stage). The top's ECO stage no longer loads two corners at once (a
   two-corner session mixes the divided clocks' latencies; record 025).
 - The top's clock groups are balanced again on the routed extraction in
-  the ECO stage: the clk_il spread at the slow corner went from 0.739 ns on
-  the routed layout to 0.485 ns (record 025).
+  the ECO stage (record 025).
+- The top's final stage has a setup pass after its antenna rounds, on a
+  child session's extraction: on run 027 one round took -0.076 to +0.028 ns
+  (30 driver stages changed, 147 nets routed again).
 - The partition's final stage reads its SPEF back, and checks each SRAM
-  input with the SRAM's own antenna share (the strict deck found 0 markers
-  in the partition's cell on a test layout, down from 22).
-- The outline joined the locked limits as a die-area goal; the partition's
-  `lock`, `placement` and `goals` checks pass on its current layout
-  (2,994,100 um2 against 3,000,000).
-- Hand-off views, the gate-level phase simulation and the closure tables
-  were added or are in progress (below).
+  input with the SRAM's own antenna share (the strict deck finds nothing
+  in the partition's cell on run 027's GDS).
+- The outline joined the locked limits as a die-area goal; both levels'
+  `lock` and `goals` checks pass.
 
 The figures in the table come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`). Run 025's figures are from the flow's own
-stage reports and probes at commits `6fc1f2c` and `4aeb294`, on the
-extraction of each stage's routed layout (record 025); they are not sign-off
-figures. Rows that name run 020 describe the old top layout.
+one record per run in `runs/`). Run 027's figures come from its sign-off
+reports and own checks on the final layouts of commit `44e28b3`'s flow
+(record 027).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -84,68 +89,70 @@ figures. Rows that name run 020 describe the old top layout.
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; gates: 7 probes in phase on an earlier clock tree stage netlist of this rebuild at both corners, in a scratch run with the SPEF annotation check off | `make sim-phase`, `make sim-phase-gates` | met on RTL; final netlist not yet run |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (runs 023 and 026, sign-off on the kit's Liberty); top +0.101 ns on the trim stage's extraction, slow corner alone (run 025, flow figure, not sign-off), and -0.076 ns on run 025's final stage after its antenna rounds (4 endpoints), for which the final stage now has a setup pass, not yet run in a final stage | sign-off slack check; stage probes | partition met; top open until sign-off |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (runs 023 and 026); top +0.051 ns (fast, both modes, hold stage's extraction) and +0.067 ns (slow, trim stage), run 025, flow figures | sign-off slack check; stage reports | partition met; top open until sign-off |
-| Insertion delay to any sink | 6.0 ns | 5.499 ns (slow, run 025, same database) | same | open until the final layout |
-| Skew within each clock | 0.6 ns | run 025, ECO stage's first pass, routed and extracted, slow corner: clk_il 0.485, clk_port 0.406, clk_sym 0.097, pclk 0.016 ns (routed before the pads: clk_il 0.739 ns); fast corner not measured on that database | `make check-clock-tree` with that stage's netlist and SPEF | open until the final layout |
-| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | run 025, same database, slow: worst pair 0.305 ns | same | open until the final layout |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns; top +0.028 ns (func, slow), shift +21.659 ns; flat across both levels +0.028 ns (func slow), +3.285 (func fast), +21.661 / +25.859 (shift) | sign-off slack check, `make check-flat-timing`, run 027 | met (top's whole sign-off pending its rerun) |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns; top +0.041 ns (func, fast), +0.044 (shift, fast); flat +0.032 ns (func fast), +0.044 (shift fast) | same, run 027 | met (as above) |
+| Insertion delay to any sink | 6.0 ns | 5.487 ns (slow), 2.455 ns (fast) | `make check-clock-tree`, final layouts, run 027 | met |
+| Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.260, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 027 | met |
+| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 027 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
 | Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,100 um2; top 29,144,300 um2 (run 020's floorplan, unchanged) | sign-off `goals` (partition); floorplan | met |
-| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.9% / 49.4% on run 020's final layouts | `make check-utilization` | met on run 020; run 022 not final |
-| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 020 | met |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.017%, top 0.067%, added 0.084% (VDD), run 020 | `make check-ir` | met on run 020 |
-| Antennas, strict deck without diode credit | none | partition: 0 markers on run 023's GDS; top: not run on a new layout (run 020: two markers near the partitions' south edge) | `flow/check/antenna_strict.py`, run 023; `make check-antenna-strict` | partition met; top open |
+| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 027 | met |
+| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 027 | met |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 027 | met |
+| Antennas, strict deck without diode credit | none | partition: 0 markers in its cell; top: 22 markers at two gates (cumulative ratios 201.78 and 201.36 against 200) | `make check-antenna-strict`, run 027 | open (cause found, fix not made) |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
-| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | `signoff run --only mutants`, commit `fbc6265` | met (not rerun since the RTL change) |
-| Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, commit `fbc6265` | met (not rerun since the RTL change) |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 29 checks passed and 5 not applicable (run 026, signoff 1.6d, commit `904baee`; run 023 at `a167357` gave the same figures); top: no run on run 022's tree | `signoff run` | partition met; top open |
+| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
+| Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d); top: 30 passed, `record` failed on power 180.8 against run 020's 165.8 mW (run 027), figure recorded at `f6001c3`, whole run not repeated at this commit | `signoff run` | partition met; top open |
 
 ## What is closed and what is open
 
 Closed: the specification with its derived sizes and budgets and the clock
 plan, the review tables (`doc/design_review.rst`), the Murphi models, the
 RTL at full size, the self-checking bench, constraints for both levels in
-both modes, a clock distribution that meets the skew and insertion targets
-before routing at both corners, sign-off on the kit's own Liberty, the cause
-of the gap between the flat check and sign-off, the strict antenna markers
-inside the partition, shift-mode hold in the flow, the partition's final
-report on its own SPEF, the utilization band with its bad case, the
+both modes, sign-off on the kit's own Liberty, the cause of the gap between
+the flat check and sign-off, shift-mode hold in the flow, the partition's
+final report on its own SPEF, the utilization band with its bad case, the
 partition-input slew rules (the polish stage's was removed, the trim
-stage's works; record 025), and CI.
+stage's works; record 025), CI, and on run 027's final layouts: the
+partition's sign-off, the clock tree's skew and insertion targets at both
+corners, flat timing across both levels in both modes at both corners
+(with the closure tables in `doc/closure.rst`), utilization and channels,
+IR drop, and the scan shift simulation of the final netlists.
 
 Open (each stands in `signoff/pending` with its figure where it is a target):
-- The top with run 022's tree is repaired after routing (runs 025 and
-  026), but its final stage with the new setup pass, its whole sign-off run
-  and the flat timing, clock tree, utilization, IR and strict antenna
-  checks on its final layout have not run, so the top is not signed off on
-  this tree. `make signoff` from an empty build folder at one commit, which
-  the closure asks for, has not been run. By run 026's stage times the
-  top's layout takes about six hours at THREADS=8 before its sign-off
-  (routing 114 minutes with other work beside it, ECO about 100, final
-  about 80 to 110), and the top's sign-off run about 90 minutes more, over
-  the six hours that the closure allows. `make -j3 signoff` now runs the
-  partition's sign-off beside the top's layout and the top's antenna deck
-  beside its sign-off (commit `7f56601`).
+- The top's whole sign-off run after its power figure was recorded: run
+  027's run failed only `record` (power 180.8 mW against run 020's 165.8);
+  a whole run at commit `f6001c3` had not ended when this was written.
+- The top's strict-deck antenna markers (22, at the SCD input of
+  `u_ingress0.head_q[1]` and at the input port net `ptm_data[61]`, record
+  027): OpenROAD's antenna check, which the final stage's rounds follow,
+  leaves out the gate's Metal1 pin share that the deck counts, and both
+  nets lie within that share of the rule. The fix, a repair round with a
+  margin for that share, is not made.
+- `make signoff` from an empty build folder at one commit has not been run.
+  Run 027 went on from run 026's build; by the two runs' stage times the
+  top's layout alone takes about 8.5 hours at THREADS=8 on the machine they
+  ran on (placement 25 minutes, routing 114, ECO 126, size-only 27, polish
+  32, trim 24, hold 25, final 114), and the top's sign-off run 84 minutes
+  more, over the six hours that the closure allows. Routing and the ECO
+  and final stages take most of it.
+- The gate-level phase simulation of the final netlists (`make
+  sim-phase-gates-final`) was running when this was written.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
-  that counts.
-- The skew and insertion figures are from an intermediate routed layout
-  (run 025's first ECO pass, slow corner only); the flat clock check on the
-  final layout decides them.
+  that counts. The trim stage still loads both corners in one session, so
+  its summary's fast-corner hold figure is not a valid one (record 027).
 - The derated skew of register pairs in different regions is 0.71 ns by the
   plan's figures (specification 10.3), over 0.6 ns; the flat check measures
   nominal latencies.
-- Flat timing across the hierarchy, now in both modes, has not been run on
-  a routed layout of the new tree.
-- The top's two strict-deck antenna markers near the partitions' south edge
-  (run 020) have no fix yet: the partition's abstract gives its pins no
-  antenna values, so the top cannot count the partition's side of those
-  nets.
-- Hand-off views: `make handoff` and its model check exist; the partition's
-  views were made from run 023's layout and its models pass the check at
-  every corner and mode (at most 0.0032 ns optimistic, 0.144 ns pessimistic,
-  record 024). The top has none, since it has no final layout. Release 1.0
-  is not done.
+- The closure tables list no pair for the forwarded clocks `ptm_clk` and
+  `lane_clk`, which have no register sinks; their skew to the data at the
+  ports is not tabled yet.
+- Hand-off views: the partition's views were made from run 023's layout
+  (equal to run 027's) and pass the model check at every corner and mode
+  (record 024). The top's views and their check were not made from run
+  027's final layout in this run. Release 1.0 is not done.
 - Mutant survivors that no port shows (listed in the sign-off reports).
 - The kit's extra DRC rules are left out at both levels, as the command
   does for a design over 10,000 cells; DRC density is not checked.
@@ -223,7 +230,7 @@ partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
 drop of both levels added, the kit's antenna deck without its diode
-credit on the top's GDS (`flow/check/antenna_strict.py`; on run 020's GDS it found 38 markers at four gates in 65 minutes; its bad case fails as it must), the scan shift simulation on
+credit on the top's GDS (`flow/check/antenna_strict.py`; on run 027's GDS it found 22 markers at two gates in 87 minutes; its bad case fails as it must), the scan shift simulation on
 the final netlists, the four-state and phase simulations, and the phase
 simulation of the final netlists at the slow and fast corners (`make
 sim-phase-gates`, delays from OpenSTA's SDF on the sign-off parasitics); it
