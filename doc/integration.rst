@@ -92,20 +92,23 @@ four region taps, where the divided clocks are gated (specification,
 section 10). The insertion delay to any register or SRAM may not exceed
 6.0 ns. The chip's clock tree must treat the ``clk_il`` pin as a sink whose
 latency is the block's mean insertion delay, listed below, so that the
-chip's own registers stay balanced against the block's. The figures of the
-current tree are not known yet and are to be filled from its final run
-(``make check-clock-tree`` and the port skew items of the sign-off run).
+chip's own registers stay balanced against the block's. The figures below
+come from run 027's final layouts: the latest sink from ``make
+check-clock-tree`` on the flat netlists with both levels' sign-off SPEF,
+and the mean latencies from the sign-off command's port-skew items, which
+average the registers that hold each clock's ports (12 for clk_il, 92 for
+clk_port, 189 for clk_sym, 73 for pclk, functional mode). The mean over
+all registers of a clock is not reported by either yet.
 
-=================================================  ============================  ============================
-Figure                                             Slow corner                   Fast corner
-=================================================  ============================  ============================
-mean latency of the clk_il registers               to be filled from the final   to be filled from the final
-                                                   run                           run
-insertion delay to the latest sink                 to be filled from the final   to be filled from the final
-                                                   run                           run
-mean pclk latency of the APB registers             to be filled from the final   to be filled from the final
-                                                   run                           run
-=================================================  ============================  ============================
+=================================================  ============  ============
+Figure (run 027, ns)                               Slow corner   Fast corner
+=================================================  ============  ============
+mean latency of the clk_il port registers          4.918         2.196
+mean latency of the clk_port port registers        4.835         2.149
+mean latency of the clk_sym port registers         4.843         2.170
+insertion delay to the latest sink, any clock      5.487         2.455
+mean pclk latency of the APB port registers        1.391         0.618
+=================================================  ============  ============
 
 2.2 Forwarded clocks
 --------------------
@@ -128,12 +131,12 @@ within the skew listed below.
 =========================================================  ============================
 Figure                                                     Value
 =========================================================  ============================
-``ptm_clk`` at its pin less the mean clk_port latency of   to be filled from the final
-the west port registers, slow and fast                     run
-``lane_clk`` at its pin less the mean clk_sym latency of   to be filled from the final
-the east port registers, slow and fast                     run
-clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  to be filled from the final
-fast (gate simulation)                                     run (``make sim-phase-gates``)
+``ptm_clk`` at its pin less the mean clk_port latency of   not measured on run 027's
+the west port registers, slow and fast                     final layout yet
+``lane_clk`` at its pin less the mean clk_sym latency of   not measured on run 027's
+the east port registers, slow and fast                     final layout yet
+clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  not measured on run 027's
+fast (gate simulation)                                     final netlists yet (``make sim-phase-gates``)
 =========================================================  ============================
 
 After ``rst_n`` rises, the divider's synchronizer makes the third or fourth
@@ -191,8 +194,10 @@ The block has 17 chains. Chain 4\ *p* + *c* (0 to 15) runs through chain
 *c* of partition *p* and then through top flip-flops of the clk_il family,
 and chain 16 holds the pclk domain. The lengths below were traced on the
 clock tree stage netlist of the current rebuild (run 022), with the
-partition's ECO stage netlist in its four instances. The shift itself was last simulated on run 020's final
-netlists, where every chain shifted its exact traced length.
+partition's ECO stage netlist in its four instances. The final netlists of
+run 027 trace to the same lengths, and on them every chain shifted its
+exact traced length (``make scan-sim-final``: the partition's 4 chains in
+1250 shift cycles and the top's 17 in 1811, 0 failed).
 
 =======  ===============  ==========  =========  ======
 Chain    Partition chain  Partition   Top        Length
@@ -426,17 +431,20 @@ there. The state of each check that concerns the integrator is listed below.
 ====================================  ==================================================================
 Check                                 State
 ====================================  ==================================================================
-sign-off command, both levels         passed on the previous clock tree (partition runs 015 and 016,
-                                      top run 020); to be run on the final layout of the current tree
-flat timing across both levels        open on run 020, which was timed in func mode only; both modes
-                                      and the tables of the specification (section 14) are to be
-                                      filled from the final run
-clock tree skew, 0.6 ns               open on run 020; the current tree is being built for it
+sign-off command, both levels         run 027: partition SIGNOFF PASS; top every check passed but
+                                      record (power 180.8 mW against the 165.8 recorded from run 020),
+                                      figure recorded since; its whole run repeated after that is in
+                                      the README
+flat timing across both levels        run 027: met in func and shift mode at the slow and fast corners
+                                      (worst setup +0.028 ns, worst hold +0.032 ns); tables in the
+                                      specification's closure section
+clock tree skew, 0.6 ns               run 027: met at both corners (clk_il spread 0.493 ns slow),
+                                      insertion 5.487 ns against 6.0
 divided clock phase on gates          passed on the synthesized netlists without delays, and on the
                                       clock tree stage netlists of run 022 with placement parasitics at
                                       the slow and fast corners; the final netlists are to be run
-antennas, kit deck without diode      open on run 020 (38 markers at four gates); the sign-off antenna
-credit                                check passes
+antennas, kit deck without diode      open on run 027 (22 markers at two gates of the top, record
+credit                                027); the sign-off antenna check passes
 DRC                                   the kit's main, front-end and well rules pass; its extra rules
                                       are left out for a design over 10,000 cells, and density is not
                                       checked

@@ -167,9 +167,14 @@ under the rule by less than that share, so the final stage's report lists
 no net, and its antenna rounds repair only what that check reports; the
 margin of 30% that ``repair_antennas`` is given applies only once a round
 runs. The markers near the partitions' south edge that runs 019 and 020
-showed are gone. The cause lies in the top's final stage; its fix (a
-repair round with a margin that covers the pin share also when the check
-reports nothing) is not made at this commit.
+showed are gone. The cause lies in the top's final stage, and no fix is
+made at this commit. A repair round with a margin was tried in a scratch
+session on the final database: ``repair_antennas sg13g2_antennanp
+-iterations 1 -ratio_margin 5``, then ``-ratio_margin 3``, each reported
+``Found 0 antenna violations`` (that session had no global routing of its
+own, which the command's check may need), so a margin round is not shown
+to catch these nets; the next attempt must be seen to put a diode on
+both.
 
 A strict-deck run on a scratch GDS streamed from the size-only stage's
 database (before the final stage's antenna rounds) found 1617 markers, so
