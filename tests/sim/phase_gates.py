@@ -300,8 +300,16 @@ def delay_outputs(text, module_name, directions, delays):
     if missing:
         raise PhaseError("%d cell outputs of %s have no delay in the SDF, %s first"
                          % (len(missing), module_name, missing[0]))
-    for start, end, wire in sorted(edits, reverse=True):
-        text = text[:start] + wire + text[end:]
+    # one pass over the text: a copy of the whole text for each edit took
+    # over 20 minutes on the top's final netlist
+    pieces = []
+    position = 0
+    for start, end, wire in sorted(edits):
+        pieces.append(text[position:start])
+        pieces.append(wire)
+        position = end
+    pieces.append(text[position:])
+    text = "".join(pieces)
     # wires after the module header, assignments before its end
     header = text.index(";", text.index("module %s" % module_name)) + 1
     end = text.rindex("endmodule")
