@@ -131,12 +131,17 @@ within the skew listed below.
 =========================================================  ============================
 Figure                                                     Value
 =========================================================  ============================
-``ptm_clk`` at its pin less the mean clk_port latency of   not measured on run 027's
-the west port registers, slow and fast                     final layout yet
-``lane_clk`` at its pin less the mean clk_sym latency of   not measured on run 027's
-the east port registers, slow and fast                     final layout yet
-clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  not measured on run 027's
-fast (gate simulation)                                     final netlists yet (``make sim-phase-gates``)
+``ptm_clk`` at its pin less the mean clk_port latency of   not timed by STA on run 027; the gate
+the west port registers, slow and fast                     simulation's pin time (below) less the
+                                                           sign-off mean (section 2.1) gives -0.223
+                                                           and -0.068 ns, an estimate from two delay
+                                                           calculations
+``lane_clk`` at its pin less the mean clk_sym latency of   as above: -0.140 and -0.059 ns, an
+the east port registers, slow and fast                     estimate
+clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  ``ptm_clk`` 4.612 and 2.081 ns, ``lane_clk``
+fast (gate simulation)                                     4.703 and 2.111 ns (run 027's final
+                                                           netlists, SDF from the sign-off SPEF,
+                                                           ``make sim-phase-gates``)
 =========================================================  ============================
 
 After ``rst_n`` rises, the divider's synchronizer makes the third or fourth
@@ -440,9 +445,9 @@ flat timing across both levels        run 027: met in func and shift mode at the
                                       specification's closure section
 clock tree skew, 0.6 ns               run 027: met at both corners (clk_il spread 0.493 ns slow),
                                       insertion 5.487 ns against 6.0
-divided clock phase on gates          passed on the synthesized netlists without delays, and on the
-                                      clock tree stage netlists of run 022 with placement parasitics at
-                                      the slow and fast corners; the final netlists are to be run
+divided clock phase on gates          run 027: passed on the final netlists with SDF from the sign-off
+                                      SPEF at the slow and fast corners (11 rst_n releases, 4 presetn
+                                      alone, 4 scan exits, every divided clock edge in phase)
 antennas, kit deck without diode      open on run 027 (22 markers at two gates of the top, record
 credit                                027); the sign-off antenna check passes
 DRC                                   the kit's main, front-end and well rules pass; its extra rules

@@ -107,7 +107,8 @@ The project's own checks
    PASS scan-sim-final (394 s)
    PASS sim-fourstate (37 s)
    PASS sim-phase (0 s)
-   sim-phase-gates-final                see below
+   FAIL sim-phase-gates-final (2025 s)  stopped by hand, see below
+   8 passed, 3 failed
 
 Flat timing across both levels (sign-off's netlists and SPEF, kit Liberty)
 passes in both modes at both corners: func slow +0.028 / +0.056 ns, func
@@ -141,6 +142,29 @@ Utilization: partition 51.8%, top 49.4% (targets 52% and 50%, floors 50.5%
 and 48.5%); channels 19.68, 20.16, 20.16 um (limit 40). Static IR drop,
 both levels added: VDD 0.098%, VSS 0.085% (limit 3%). Scan shift on the
 final netlists: 4 + 17 chains, 0 failed.
+
+Divided clocks in phase on the final netlists
+---------------------------------------------
+
+The step ``sim-phase-gates-final`` spent over 20 minutes of its slow-corner
+run writing the cell delays into the top's netlist: the script made a copy
+of the whole 43 MB text for each of 53,175 edits. The run was stopped (the
+step's FAIL above), the edit loop was made one pass (commit
+``4aef214``; the same text, checked by checksum on the partition's final
+netlist, 541 s before and 6 s after), and the two corners ran on the new
+script: the fast corner inside the same step, the slow corner by ``make
+phase-gates-run STAGE=final PHASE_RUN_CORNER=slow``. Both pass, on the
+final netlists with the fill and decap cells left out (1,367,263) and SDF
+from the sign-off SPEF::
+
+   PHASE PASS: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits,
+               every divided clock edge in phase, no runt pulse
+   slow: ptm_clk 4.612 ns, lane_clk 4.703 ns after clk_il at the pin;
+         clk_port gates 2.674 to 2.776 ns, clk_sym gate 2.672 ns
+   fast: ptm_clk 2.081 ns, lane_clk 2.111 ns; gates 1.246 to 1.302 ns
+   first common edge at the 2nd, 3rd, 4th clk_il edge after a release:
+         slow 5, 6, 0 times; fast 2, 9, 0 times
+   prepare and compile 165 s (slow), 181 s (fast); simulation 57 and 55 s
 
 Strict antenna deck
 -------------------
@@ -201,8 +225,6 @@ Open after this run
 * The top's whole sign-off run after the record: every other check passed
   on this layout.
 * The two strict-deck nets above.
-* The gate-level phase simulation of the final netlists (running when this
-  record was written; see the README).
 * The top's hand-off views and their model check; release 1.0.
 * One ``make signoff`` from an empty build folder: this run went on from
   run 026's build. By the two runs' stage times, the top's layout alone

@@ -39,12 +39,11 @@ strict antenna deck: flat timing across both levels in both modes at both
 corners, the clock tree at both corners (clk_il spread 0.493 ns at the
 slow corner against 0.6, latest sink 5.487 ns against 6.0), utilization
 and channels, the IR drop of both levels added, the scan shift and
-four-state and phase simulations. The kit's antenna deck without its
+four-state and phase simulations, and the phase simulation of the final
+netlists with their routed delays at both corners. The kit's antenna deck without its
 diode credit finds 22 markers at two gates of the top, each just over its
 ratio because OpenROAD's antenna check leaves out the gate's Metal1 pin
-(record 027); its fix in the top's final stage is not made yet. The
-gate-level phase simulation of the final netlists was running when this
-was written.
+(record 027); its fix in the top's final stage is not made yet.
 
 What changed since run 020, the last top layout that passed the sign-off
 command (on its old clock tree, commit `8326cad`):
@@ -88,7 +87,7 @@ reports and own checks on the final layouts of commit `44e28b3`'s flow
 | Rate with staggered line starts, I=35 D=12 | 3130 | 3445 | bench `+test=staggered`, commit `8a974f0` | met |
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
-| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; gates: 7 probes in phase on an earlier clock tree stage netlist of this rebuild at both corners, in a scratch run with the SPEF annotation check off | `make sim-phase`, `make sim-phase-gates` | met on RTL; final netlist not yet run |
+| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 027 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 027) | met |
 | Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns; top +0.028 ns (func, slow), shift +21.659 ns; flat across both levels +0.028 ns (func slow), +3.285 (func fast), +21.661 / +25.859 (shift) | sign-off slack check, `make check-flat-timing`, run 027 | met (top's whole sign-off pending its rerun) |
 | Hold, every mode and corner | 0 ns | partition +0.032 ns; top +0.041 ns (func, fast), +0.044 (shift, fast); flat +0.032 ns (func fast), +0.044 (shift fast) | same, run 027 | met (as above) |
 | Insertion delay to any sink | 6.0 ns | 5.487 ns (slow), 2.455 ns (fast) | `make check-clock-tree`, final layouts, run 027 | met |
@@ -136,8 +135,6 @@ Open (each stands in `signoff/pending` with its figure where it is a target):
   32, trim 24, hold 25, final 114), and the top's sign-off run 84 minutes
   more, over the six hours that the closure allows. Routing and the ECO
   and final stages take most of it.
-- The gate-level phase simulation of the final netlists (`make
-  sim-phase-gates-final`) was running when this was written.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
