@@ -79,8 +79,11 @@ clock distribution of run 022 (pads, chains and the skew stage's buffers:
 4,267 clock buffers and 502 clock inverters in the final area report) is
 the change since run 020 that the figure follows. The figure was recorded
 with ``signoff run -j 4 signoff/rtx_top.toml --only power --record``
-(section "Record" below); the whole run was not repeated after it at this
-commit, so the top is not signed off by this run.
+(section "Record" below). A whole run after it (``signoff run -j 8
+signoff/rtx_top.toml --out build/signoff/rtx_top_027``, started at 13:47)
+was stopped at 14:41 for the session's time limit while its routing, LVS
+and DRC checks ran; the 27 checks it had ended passed, the slack check
+among them. The top is therefore not signed off by this run.
 
 Worst slack by mode and corner in the sign-off reports (ns)::
 
@@ -223,9 +226,12 @@ Open after this run
 -------------------
 
 * The top's whole sign-off run after the record: every other check passed
-  on this layout.
+  on this layout, and the rerun was stopped before its routing, LVS and
+  DRC checks ended.
 * The two strict-deck nets above.
-* The top's hand-off views and their model check; release 1.0.
+* The top's hand-off views and their model check (``make handoff-top``
+  was started at 14:17 and stopped at 14:41, after its slow-corner
+  extraction); release 1.0.
 * One ``make signoff`` from an empty build folder: this run went on from
   run 026's build. By the two runs' stage times, the top's layout alone
   took about 8.5 hours at ``THREADS=8`` on this machine (run 026 to the

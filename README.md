@@ -32,9 +32,11 @@ the slack check at every corner and mode (worst setup +0.028 ns, slow,
 functional; worst hold +0.041 ns, fast), routing, LVS, the kit's antenna
 and DRC decks and the rest; `record` failed because `runs/signoff.csv`
 held run 020's power (165.8 mW) and this layout reads 180.8 mW. The
-figure was recorded (`--only power --record`, commit `f6001c3`), and a
-whole sign-off run of the top at that figure had not ended when this was
-written. The project's own checks on the final layouts pass, except the
+figure was recorded (`--only power --record`, commit `f6001c3`). A whole
+sign-off run of the top at that figure was started at 13:47 and stopped
+at 14:41 for the session's time limit, in its routing, LVS and DRC
+checks; the 27 checks it had ended passed, so no verdict exists at the
+recorded figure yet. The project's own checks on the final layouts pass, except the
 strict antenna deck: flat timing across both levels in both modes at both
 corners, the clock tree at both corners (clk_il spread 0.493 ns at the
 slow corner against 0.6, latest sink 5.487 ns against 6.0), utilization
@@ -101,7 +103,7 @@ reports and own checks on the final layouts of commit `44e28b3`'s flow
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d); top: 30 passed, `record` failed on power 180.8 against run 020's 165.8 mW (run 027), figure recorded at `f6001c3`, whole run not repeated at this commit | `signoff run` | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d); top: 30 passed, `record` failed on power 180.8 against run 020's 165.8 mW (run 027), figure recorded at `f6001c3`; the whole run repeated after it was stopped at the session's limit with 27 checks passed | `signoff run` | partition met; top open |
 
 ## What is closed and what is open
 
@@ -121,7 +123,8 @@ IR drop, and the scan shift simulation of the final netlists.
 Open (each stands in `signoff/pending` with its figure where it is a target):
 - The top's whole sign-off run after its power figure was recorded: run
   027's run failed only `record` (power 180.8 mW against run 020's 165.8);
-  a whole run at commit `f6001c3` had not ended when this was written.
+  a whole run at commit `f6001c3` was stopped for the session's time limit
+  after 27 of its checks had passed (about 30 minutes short of its end).
 - The top's strict-deck antenna markers (22, at the SCD input of
   `u_ingress0.head_q[1]` and at the input port net `ptm_data[61]`, record
   027): OpenROAD's antenna check, which the final stage's rounds follow,
@@ -148,8 +151,10 @@ Open (each stands in `signoff/pending` with its figure where it is a target):
   ports is not tabled yet.
 - Hand-off views: the partition's views were made from run 023's layout
   (equal to run 027's) and pass the model check at every corner and mode
-  (record 024). The top's views and their check were not made from run
-  027's final layout in this run. Release 1.0 is not done.
+  (record 024). The top's views (`make handoff-top`) were started on run
+  027's final layout beside the sign-off rerun and stopped with it, after
+  its slow-corner extraction; they and their model check remain. Release
+  1.0 is not done.
 - Mutant survivors that no port shows (listed in the sign-off reports).
 - The kit's extra DRC rules are left out at both levels, as the command
   does for a design over 10,000 cells; DRC density is not checked.
