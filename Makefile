@@ -276,25 +276,47 @@ define run_sta
 	  echo "failed: $(1) read a SPEF that does not match the netlist, log $(2)/stdout.log"; exit 1; fi
 endef
 
+# Each corner's sessions are a target of their own, so that make -j3 writes
+# the three corners side by side (the top's take about 40 minutes a corner
+# one after the other). The slow corner's extraction writes the netlist and
+# abstract that every corner's timing sessions read, so it comes first.
+# handoff_sessions: level, corner
+define handoff_sessions
+	$(call run_sta,flow/handoff/constraints.tcl,$(H)/work/$(1)/constraints_func_$(2),LEVEL=$(1) MODE=func CORNER=$(2) HANDOFF_STAGE=$(HANDOFF_STAGE))
+	$(call run_sta,flow/handoff/model.tcl,$(H)/work/$(1)/model_func_$(2),LEVEL=$(1) MODE=func CORNER=$(2) HANDOFF_STAGE=$(HANDOFF_STAGE))
+	$(call run_sta,flow/handoff/constraints.tcl,$(H)/work/$(1)/constraints_shift_$(2),LEVEL=$(1) MODE=shift CORNER=$(2) HANDOFF_STAGE=$(HANDOFF_STAGE))
+	$(call run_sta,flow/handoff/model.tcl,$(H)/work/$(1)/model_shift_$(2),LEVEL=$(1) MODE=shift CORNER=$(2) HANDOFF_STAGE=$(HANDOFF_STAGE))
+endef
+
 # handoff_level: level, level's build folder
 define handoff_level
-	@rm -f $(H)/$(1)/manifest.txt
+$(H)/work/$(1)/netlist.done: $(H)/$(1)/inputs.sha | $(2)/$(HANDOFF_STAGE)/$(1).odb
+	@rm -f $(H)/$(1)/manifest.txt $(H)/work/$(1)/*.done
 	@mkdir -p $(H)/$(1)
 	$(if $(filter final,$(HANDOFF_STAGE)),@cp $(2)/final/$(1).gds $(H)/$(1)/$(1).gds)
-$(foreach corner,$(HANDOFF_CORNERS),
-	$(call run_openroad,flow/handoff/extract.tcl,$(H)/work/$(1)/extract_$(corner),LEVEL=$(1) CORNER=$(corner) HANDOFF_STAGE=$(HANDOFF_STAGE))
-$(foreach mode,$(HANDOFF_MODES),
-	$(call run_sta,flow/handoff/constraints.tcl,$(H)/work/$(1)/constraints_$(mode)_$(corner),LEVEL=$(1) MODE=$(mode) CORNER=$(corner) HANDOFF_STAGE=$(HANDOFF_STAGE))
-	$(call run_sta,flow/handoff/model.tcl,$(H)/work/$(1)/model_$(mode)_$(corner),LEVEL=$(1) MODE=$(mode) CORNER=$(corner) HANDOFF_STAGE=$(HANDOFF_STAGE))))
+	$$(call run_openroad,flow/handoff/extract.tcl,$(H)/work/$(1)/extract_slow,LEVEL=$(1) CORNER=slow HANDOFF_STAGE=$(HANDOFF_STAGE))
+	@touch $$@
+
+$(H)/work/$(1)/slow.done: $(H)/work/$(1)/netlist.done
+	$$(call handoff_sessions,$(1),slow)
+	@touch $$@
+
+$(foreach corner,$(filter-out slow,$(HANDOFF_CORNERS)),
+$(H)/work/$(1)/$(corner).done: $(H)/work/$(1)/netlist.done
+	$$(call run_openroad,flow/handoff/extract.tcl,$(H)/work/$(1)/extract_$(corner),LEVEL=$(1) CORNER=$(corner) HANDOFF_STAGE=$(HANDOFF_STAGE))
+	$$(call handoff_sessions,$(1),$(corner))
+	@touch $$@
+)
+
+$(H)/$(1)/manifest.txt: $(foreach corner,$(HANDOFF_CORNERS),$(H)/work/$(1)/$(corner).done)
 	@$(CHECK_PYTHON) flow/handoff/manifest.py --folder $(H)/$(1) --stage $(HANDOFF_STAGE) \
-	  --stage-inputs $(2)/$(HANDOFF_STAGE)/inputs.sha --output $(H)/$(1)/manifest.txt
+	  --stage-inputs $(2)/$(HANDOFF_STAGE)/inputs.sha --output $$@
 endef
 
 $(H)/rtx_partition/inputs.sha: $(P)/$(HANDOFF_STAGE)/inputs.sha FORCE
 	$(call hash_inputs,$@,$(P)/$(HANDOFF_STAGE)/inputs.sha $(FLOW_LIB) flow/rtx_partition/setup.tcl $(HANDOFF_SCRIPTS) $(PARTITION_SDC))
 
-$(H)/rtx_partition/manifest.txt: $(H)/rtx_partition/inputs.sha | $(P)/$(HANDOFF_STAGE)/rtx_partition.odb
-	$(call handoff_level,rtx_partition,$(P))
+$(eval $(call handoff_level,rtx_partition,$(P)))
 
 # The top is timed with the partition's final views, whose manifest holds
 # the checksum of each.
@@ -304,8 +326,7 @@ $(H)/rtx_top/inputs.sha: $(T)/$(HANDOFF_STAGE)/inputs.sha $(if $(filter final,$(
 	$(call hash_inputs,$@,$(T)/$(HANDOFF_STAGE)/inputs.sha $(PARTITION_HANDOFF) \
 	  $(FLOW_LIB) flow/rtx_top/setup.tcl $(HANDOFF_SCRIPTS) $(CONSTRAINTS))
 
-$(H)/rtx_top/manifest.txt: $(H)/rtx_top/inputs.sha | $(T)/$(HANDOFF_STAGE)/rtx_top.odb
-	$(call handoff_level,rtx_top,$(T))
+$(eval $(call handoff_level,rtx_top,$(T)))
 
 handoff-partition: $(H)/rtx_partition/manifest.txt
 handoff-top:       $(H)/rtx_top/manifest.txt
