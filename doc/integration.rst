@@ -131,13 +131,19 @@ within the skew listed below.
 =========================================================  ============================
 Figure                                                     Value
 =========================================================  ============================
-``ptm_clk`` at its pin less the mean clk_port latency of   not timed by STA on run 027; the gate
-the west port registers, slow and fast                     simulation's pin time (below) less the
-                                                           sign-off mean (section 2.1) gives -0.223
-                                                           and -0.068 ns, an estimate from two delay
+``ptm_clk`` at its pin less the latency of the clk_port   STA, run 028 on run 027's layout, slow
+reference register of the port budgets (early / late)      corner, func: -0.247 / -0.290 ns (pin
+                                                           4.533 / 4.614, reference 4.780 / 4.903);
+                                                           typical and fast not timed by STA yet;
+                                                           the gate simulation's pin time (below)
+                                                           less the sign-off mean (section 2.1)
+                                                           gives -0.223 and -0.068 ns at slow and
+                                                           fast, an estimate from two delay
                                                            calculations
-``lane_clk`` at its pin less the mean clk_sym latency of   as above: -0.140 and -0.059 ns, an
-the east port registers, slow and fast                     estimate
+``lane_clk`` at its pin less the latency of the clk_sym    STA, run 028, slow, func: -0.007 / -0.029
+reference register (early / late)                          ns (pin 4.661 / 4.741, reference 4.668 /
+                                                           4.770); the estimate as above gives
+                                                           -0.140 and -0.059 ns at slow and fast
 clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  ``ptm_clk`` 4.612 and 2.081 ns, ``lane_clk``
 fast (gate simulation)                                     4.703 and 2.111 ns (run 027's final
                                                            netlists, SDF from the sign-off SPEF,
@@ -415,14 +421,29 @@ func   fast    +0.010 (``ptm_sop``)          none           0.081 (``il_data[0]`
 shift  fast    +0.010 (``ptm_sop``)          none           0.081 (``il_data[14]``)
 =====  ======  ============================  =============  ==========================
 
-The top had no final layout in run 024, so no view of the top has been
-handed over. Its scripts ran on its clock-tree database with the placement
-parasitics of that stage, a development set on which the check cannot
-pass. There the top's model was at most 0.002 ns optimistic at setup and
-0.037 ns at hold (slow, func), its forwarded clocks' latency within 0.001
-ns, and its outputs up to 0.31 ns pessimistic (``ptm_ready[1]``) through
-the clock path that the launching register shares with the reference
-register. These figures are not those of a routed top.
+The top's first views from a routed layout were made in run 028
+(``runs/028_top_handoff.rst``) from run 027's final layouts, with the
+partition's views of the same run in its four instances. Both abstracts
+pass the pin check (402 top pins and 227 partition pins, none off its side;
+supply pins on TopMetal2 and TopMetal1), and the model check passed at
+every corner in both modes at both levels. The top's largest differences,
+model less flat:
+
+=====  ======  ================================  ==============================  ================================
+Mode   Corner  Setup optimism (ns)               Hold optimism (ns)              Pessimism (ns)
+=====  ======  ================================  ==============================  ================================
+func   slow    +0.0025 (``apb_wdata[21]``)       +0.0224 (``scan_in[1]``)        0.368 (``ptm_ready[15]``)
+shift  slow    +0.0025 (``apb_addr[6]``)         +0.0088 (``rst_n``)             0.336 (``scan_out[9]``)
+func   typ     +0.0021 (``apb_sel``)             +0.0171 (``scan_in[1]``)        0.260 (``ptm_ready[15]``)
+shift  typ     +0.0021 (``apb_addr[6]``)         +0.0084 (``rst_n``)             0.241 (``scan_out[7]``)
+func   fast    +0.0017 (``apb_addr[6]``)         +0.0130 (``scan_in[1]``)        0.193 (``ptm_ready[15]``)
+shift  fast    +0.0017 (``apb_sel``)             +0.0077 (``rst_n``)             0.189 (``scan_out[2]``)
+=====  ======  ================================  ==============================  ================================
+
+The forwarded clocks' latency in the model was within 0.0010 ns of flat
+timing in the functional mode; scan shift holds them. The partition's
+model in the same run was at most 0.0032 ns optimistic (hold,
+``scan_in[1]``) and 0.144 ns pessimistic (``il_valid``).
 
 
 8 Checks

@@ -147,14 +147,18 @@ Open (each stands in `signoff/pending` with its figure where it is a target):
   plan's figures (specification 10.3), over 0.6 ns; the flat check measures
   nominal latencies.
 - The closure tables list no pair for the forwarded clocks `ptm_clk` and
-  `lane_clk`, which have no register sinks; their skew to the data at the
-  ports is not tabled yet.
-- Hand-off views: the partition's views were made from run 023's layout
-  (equal to run 027's) and pass the model check at every corner and mode
-  (record 024). The top's views (`make handoff-top`) were started on run
-  027's final layout beside the sign-off rerun and stopped with it, after
-  its slow-corner extraction; they and their model check remain. Release
-  1.0 is not done.
+  `lane_clk`, which have no register sinks. Their skew to the port budgets'
+  reference registers is timed by STA at the slow corner only so far (run
+  028: `ptm_clk` -0.290 ns late, `lane_clk` -0.029 ns;
+  `doc/integration.rst` section 2.2); the hand-off's constraints session
+  writes it at every corner from the next views on.
+- Hand-off views: both levels' views were made from run 027's final
+  layouts (run 028, `runs/028_top_handoff.rst`, `make -j3 handoff-top`,
+  the three corners side by side in 28 minutes); both abstracts pass the
+  pin check and both levels' models pass the model check at every corner
+  and mode (the top's at most 0.0224 ns optimistic, hold at `scan_in[1]`).
+  They are views of a layout that still has the strict-deck markers.
+  Release 1.0 is not done.
 - Mutant survivors that no port shows (listed in the sign-off reports).
 - The kit's extra DRC rules are left out at both levels, as the command
   does for a design over 10,000 cells; DRC density is not checked.
