@@ -222,12 +222,35 @@ Pictures
 ``runs/027_top_clock_final.png`` the routed clock nets of the final
 database (``make clock-picture CLOCK_PICTURE_STAGE=final``).
 
+Sign-off of the top at the recorded figure (next session)
+---------------------------------------------------------
+
+The final layout was copied to ``build/rtx_top/final_027`` (so that the
+next final stage could run beside it), and the whole run was repeated on
+the copy, from commit ``f8de2c5`` (``signoff run -j 8 signoff/rtx_top.toml
+-D top_final=build/rtx_top/final_027 --out build/signoff/rtx_top_027``,
+6614 s beside a final stage and the hand-off views)::
+
+   PASS  slack        42 of 42 items passed, 1712 s
+   PASS  routing      6 of 6 items passed, 3714 s
+   PASS  lvs          11 of 11 items passed, 4987 s
+   PASS  drc          3 of 3 items passed, 6614 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... cell_area_um2=1.1313e+06 wire_length_um=6.7177e+06 power_mw=180.8 period_ns=8.695
+            setup_slack_ns=0.027865 hold_slack_ns=0.041489 timed_endpoints=42762 ...
+   SIGNOFF PASS rtx_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run on its final layout, at commit ``afcde5e``
+(``signoff run -j 8 signoff/rtx_partition.toml --release --out
+build/signoff/release_partition``, 1241 s)::
+
+   SIGNOFF PASS rtx_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Open after this run
 -------------------
 
-* The top's whole sign-off run after the record: every other check passed
-  on this layout, and the rerun was stopped before its routing, LVS and
-  DRC checks ended.
+* The top's whole sign-off run after the record: done in the next
+  session, SIGNOFF PASS (above).
 * The two strict-deck nets above.
 * The top's hand-off views and their model check (``make handoff-top``
   was started at 14:17 and stopped at 14:41, after its slow-corner

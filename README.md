@@ -22,30 +22,29 @@ the routed partition in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off at this commit.** Run 027 (`runs/027_top_final.rst`)
-took the top built by run 026 through its polish, trim, hold and final
-stages at commit `44e28b3` and ran `make THREADS=8 -j3 signoff` on both
-final layouts. The partition passes the sign-off command
-(`SIGNOFF PASS rtx_partition: 30 passed`). The top passed every check of
-the command but one (`SIGNOFF FAIL rtx_top: 30 passed; failed: record`):
-the slack check at every corner and mode (worst setup +0.028 ns, slow,
-functional; worst hold +0.041 ns, fast), routing, LVS, the kit's antenna
-and DRC decks and the rest; `record` failed because `runs/signoff.csv`
-held run 020's power (165.8 mW) and this layout reads 180.8 mW. The
-figure was recorded (`--only power --record`, commit `f6001c3`). A whole
-sign-off run of the top at that figure was started at 13:47 and stopped
-at 14:41 for the session's time limit, in its routing, LVS and DRC
-checks; the 27 checks it had ended passed, so no verdict exists at the
-recorded figure yet. The project's own checks on the final layouts pass, except the
-strict antenna deck: flat timing across both levels in both modes at both
-corners, the clock tree at both corners (clk_il spread 0.493 ns at the
-slow corner against 0.6, latest sink 5.487 ns against 6.0), utilization
-and channels, the IR drop of both levels added, the scan shift and
-four-state and phase simulations, and the phase simulation of the final
-netlists with their routed delays at both corners. The kit's antenna deck without its
-diode credit finds 22 markers at two gates of the top, each just over its
-ratio because OpenROAD's antenna check leaves out the gate's Metal1 pin
-(record 027); its fix in the top's final stage is not made yet.
+**Not signed off at this commit: both levels pass the sign-off command on
+run 027's final layouts, but the project's strict antenna deck still fails
+on the top, and one `make signoff` from an empty build folder has not been
+run.** Run 027 (`runs/027_top_final.rst`) took the top built by run 026
+through its polish, trim, hold and final stages at commit `44e28b3` and ran
+`make THREADS=8 -j3 signoff` on both final layouts. The partition passes
+the sign-off command (`SIGNOFF PASS rtx_partition: 30 passed`, and with
+`--release` at commit `afcde5e`). The top's first run failed only `record`
+(power 180.8 mW against run 020's recorded 165.8); after the figure was
+recorded (commit `f6001c3`), the whole run on the same layout at commit
+`f8de2c5` ended `SIGNOFF PASS rtx_top: 31 passed` (worst setup +0.028 ns,
+slow, functional; worst hold +0.041 ns, fast). The project's own checks on
+the final layouts pass, except the strict antenna deck: flat timing across
+both levels in both modes at both corners, the clock tree at both corners
+(clk_il spread 0.493 ns at the slow corner against 0.6, latest sink 5.487
+ns against 6.0), utilization and channels, the IR drop of both levels
+added, the scan shift and four-state and phase simulations, and the phase
+simulation of the final netlists with their routed delays at both corners.
+The kit's antenna deck without its diode credit finds 22 markers at two
+gates of the top, each just over its ratio because OpenROAD's antenna check
+leaves out the gate's Metal1 pin (record 027); the fix in the top's final
+stage is being run (next record). The hand-off views of both levels from
+these layouts pass their checks (run 028).
 
 What changed since run 020, the last top layout that passed the sign-off
 command (on its old clock tree, commit `8326cad`):
@@ -90,8 +89,8 @@ reports and own checks on the final layouts of commit `44e28b3`'s flow
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 027 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 027) | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns; top +0.028 ns (func, slow), shift +21.659 ns; flat across both levels +0.028 ns (func slow), +3.285 (func fast), +21.661 / +25.859 (shift) | sign-off slack check, `make check-flat-timing`, run 027 | met (top's whole sign-off pending its rerun) |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns; top +0.041 ns (func, fast), +0.044 (shift, fast); flat +0.032 ns (func fast), +0.044 (shift fast) | same, run 027 | met (as above) |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns; top +0.028 ns (func, slow), shift +21.659 ns; flat across both levels +0.028 ns (func slow), +3.285 (func fast), +21.661 / +25.859 (shift) | sign-off slack check, `make check-flat-timing`, run 027 | met |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns; top +0.041 ns (func, fast), +0.044 (shift, fast); flat +0.032 ns (func fast), +0.044 (shift fast) | same, run 027 | met |
 | Insertion delay to any sink | 6.0 ns | 5.487 ns (slow), 2.455 ns (fast) | `make check-clock-tree`, final layouts, run 027 | met |
 | Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.260, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 027 | met |
 | Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 027 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
@@ -103,7 +102,7 @@ reports and own checks on the final layouts of commit `44e28b3`'s flow
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d); top: 30 passed, `record` failed on power 180.8 against run 020's 165.8 mW (run 027), figure recorded at `f6001c3`; the whole run repeated after it was stopped at the session's limit with 27 checks passed | `signoff run` | partition met; top open |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d; `--release` too, commit `afcde5e`); top: SIGNOFF PASS, 31 checks passed (run 027's layout, commit `f8de2c5`, after the power figure was recorded at `f6001c3`) | `signoff run` | met |
 
 ## What is closed and what is open
 
@@ -121,10 +120,6 @@ corners, flat timing across both levels in both modes at both corners
 IR drop, and the scan shift simulation of the final netlists.
 
 Open (each stands in `signoff/pending` with its figure where it is a target):
-- The top's whole sign-off run after its power figure was recorded: run
-  027's run failed only `record` (power 180.8 mW against run 020's 165.8);
-  a whole run at commit `f6001c3` was stopped for the session's time limit
-  after 27 of its checks had passed (about 30 minutes short of its end).
 - The top's strict-deck antenna markers (22, at the SCD input of
   `u_ingress0.head_q[1]` and at the input port net `ptm_data[61]`, record
   027): OpenROAD's antenna check, which the final stage's rounds follow,
