@@ -228,7 +228,7 @@ $(T)/hold_fix/rtx_top.odb: $(T)/hold_fix/inputs.sha | $(T)/trim/rtx_top.odb $(P)
 
 # Fill and stream, after antenna rounds and a setup pass on the extraction
 # that time the partition by its routed views (flow/rtx_top/final.tcl)
-$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/final.tcl flow/rtx_top/eco_nets.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/final.tcl flow/rtx_top/eco_nets.tcl flow/rtx_top/antenna.tcl $(P)/views/inputs.sha))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb
