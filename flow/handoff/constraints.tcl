@@ -145,6 +145,42 @@ dict for {clock port} [dict get $restated forwarded] {
   }
 }
 
+# Each forwarded clock at its pin against the port registers' reference of
+# the clock that it forwards, whose latency the port budgets count from
+# (doc/integration.rst, section 2.2): rising edges, without derates. The
+# file lies beside the margins and goes to no view.
+set forwarded_file [file join $work_dir ${design}_${mode}_$corner.forwarded]
+set out [open $forwarded_file.tmp w]
+puts $out "# [header_line flow/handoff/constraints.tcl]"
+puts $out "# clock port source reference_pin pin_early pin_late reference_early reference_late\
+  early_less_reference late_less_reference (ns)"
+set skews 0
+dict for {clock port} [dict get $restated forwarded] {
+  set master [dict get $restated forwarded_master $clock]
+  set pin [sta::find_pin $port]
+  set low  [get_property $pin arrival_min_rise]
+  set high [get_property $pin arrival_max_rise]
+  set edge [ns [[sta::find_clock $master] time rise]]
+  dict for {key reference} [dict get $restated references] {
+    lassign $reference reference_clock reference_early reference_late
+    lassign [split $key ,] reference_pin reference_edge
+    if { $reference_clock ne $master || $reference_edge ne "rise" } {
+      continue
+    }
+    set pin_early [expr {$low - $edge}]
+    set pin_late  [expr {$high - $edge}]
+    puts $out [format "%s %s %s %s %.4f %.4f %.4f %.4f %+.4f %+.4f" $clock $port $master $reference_pin \
+      $pin_early $pin_late $reference_early $reference_late \
+      [expr {$pin_early - $reference_early}] [expr {$pin_late - $reference_late}]]
+    incr skews
+  }
+}
+if { [dict size [dict get $restated forwarded]] > 0 && $skews == 0 } {
+  error "no port register reference for the forwarded clocks"
+}
+close $out
+file rename -force $forwarded_file.tmp $forwarded_file
+
 set out [open $margins.tmp w]
 foreach figure [concat $slews $early] {
   puts $out [format "%s\t%s\t%s\t%.5f" {*}$figure]

@@ -81,6 +81,7 @@ proc write_model_sdc { written path header } {
   set roots {}
   set virtual {}
   set forwarded {}
+  set forwarded_master {}
   set uncertainty {}
   set references {}
   set body {}
@@ -121,6 +122,7 @@ proc write_model_sdc { written path header } {
         # forwarded clock on an output port, restated from its root clock
         regexp {(\[get_ports \{([^\}]+)\}\])$} $line -> target forwarded_port
         dict set forwarded $name $forwarded_port
+        dict set forwarded_master $name $master
         lappend body "create_generated_clock -name $name -source \[get_ports {$port}\]\
           -master_clock \[get_clocks {$root}\] -edges {[root_edges $clock $root]} $target"
         continue
@@ -210,5 +212,6 @@ proc write_model_sdc { written path header } {
     puts $out $line
   }
   close $out
-  return [dict create roots $roots virtual $virtual forwarded $forwarded uncertainty $uncertainty]
+  return [dict create roots $roots virtual $virtual forwarded $forwarded \
+    forwarded_master $forwarded_master references $references uncertainty $uncertainty]
 }
