@@ -309,7 +309,7 @@ $(H)/work/$(1)/$(corner).done: $(H)/work/$(1)/netlist.done
 )
 
 $(H)/$(1)/manifest.txt: $(foreach corner,$(HANDOFF_CORNERS),$(H)/work/$(1)/$(corner).done)
-	@$(CHECK_PYTHON) flow/handoff/manifest.py --folder $(H)/$(1) --stage $(HANDOFF_STAGE) \
+	@$$(CHECK_PYTHON) flow/handoff/manifest.py --folder $(H)/$(1) --stage $(HANDOFF_STAGE) \
 	  --stage-inputs $(2)/$(HANDOFF_STAGE)/inputs.sha --output $$@
 endef
 
