@@ -283,11 +283,17 @@ define handoff_model_check
 	exit $$status
 endef
 
-# HANDOFF_LEVELS=rtx_partition checks one level, while the other has no views
-HANDOFF_LEVELS ?= rtx_partition rtx_top
+# HANDOFF_LEVELS=rtx_partition checks one level, while the other has no views.
+# HANDOFF_CHECK_CORNERS and HANDOFF_CHECK_MODES split the check into parts
+# that can run side by side (the top's flat sessions take minutes each);
+# each part's reports have names of their own, and the check has passed when
+# every part has.
+HANDOFF_LEVELS        ?= rtx_partition rtx_top
+HANDOFF_CHECK_MODES   ?= func shift
+HANDOFF_CHECK_CORNERS ?= slow typ fast
 
 check-handoff-model:
-	$(call handoff_model_check,$(HANDOFF_LEVELS),func shift,slow typ fast,,$(HANDOFF_CHECK))
+	$(call handoff_model_check,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_CORNERS),,$(HANDOFF_CHECK))
 
 # Pin sides and supply layers of both hand-off abstracts
 check-handoff-pins:
