@@ -151,7 +151,7 @@ dict for {clock port} [dict get $restated forwarded] {
 # file lies beside the margins and goes to no view.
 set forwarded_file [file join $work_dir ${design}_${mode}_$corner.forwarded]
 set out [open $forwarded_file.tmp w]
-puts $out "# [header_line flow/handoff/constraints.tcl]"
+puts $out [header_line flow/handoff/constraints.tcl]
 puts $out "# clock port source reference_pin pin_early pin_late reference_early reference_late\
   early_less_reference late_less_reference (ns)"
 set skews 0
