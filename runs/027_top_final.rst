@@ -62,6 +62,16 @@ Sign-off
 The partition (``make -j3 signoff`` step ``signoff-partition``, 1268 s)::
 
    SIGNOFF PASS rtx_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run on the same copy of its final layout, at commit
+``8da7440`` (``signoff run -j 8 signoff/rtx_top.toml --release -D
+top_final=build/rtx_top/final_027 --out build/signoff/release_top_027``,
+6806 s beside run 029's final stage and checks)::
+
+   PASS  slack        42 of 42 items passed, 1650 s
+   PASS  lvs          11 of 11 items passed, 5015 s
+   PASS  drc          3 of 3 items passed, 6806 s
+   SIGNOFF PASS rtx_top: 31 passed; not applicable: frozen, rebuilt, faults
    setup_slack_ns=3.0643 hold_slack_ns=0.032083 cell_area_um2=5.4111e+05
 
 The top (step ``signoff-top``, 5056 s, ``signoff run -j 8``)::
