@@ -124,26 +124,27 @@ clock that stops during reset.
 
 The budgets of the interface document (section 1) are applied against the
 mean arrival of clk_port and clk_sym at the port registers, and each
-forwarded clock is brought to that same latency at its pin. The neighbours
-can therefore take the budgets against the forwarded clocks at the pins,
-within the skew listed below.
+forwarded clock is built toward that same latency at its pin. The
+neighbours can take the budgets against the forwarded clocks at the pins,
+less the skew listed below: ``ptm_clk`` reaches its pin up to 0.29 ns
+before the clk_port reference (slow corner), so ``ptm_ready`` reaches the
+pin that much later against ``ptm_clk`` than the budget counts, and data
+that the neighbour launches on ``ptm_clk`` arrives that much earlier
+against the block's capture; the neighbour's timing must count this skew.
+``lane_clk`` is within 0.04 ns of its reference. The figures come from the hand-off's
+constraints sessions (``build/handoff/work/rtx_top/*.forwarded``), with
+nominal latencies, in the functional mode; scan shift holds both clocks.
 
 =========================================================  ============================
 Figure                                                     Value
 =========================================================  ============================
-``ptm_clk`` at its pin less the latency of the clk_port   STA, run 028 on run 027's layout, slow
-reference register of the port budgets (early / late)      corner, func: -0.247 / -0.290 ns (pin
-                                                           4.533 / 4.614, reference 4.780 / 4.903);
-                                                           typical and fast not timed by STA yet;
-                                                           the gate simulation's pin time (below)
-                                                           less the sign-off mean (section 2.1)
-                                                           gives -0.223 and -0.068 ns at slow and
-                                                           fast, an estimate from two delay
-                                                           calculations
-``lane_clk`` at its pin less the latency of the clk_sym    STA, run 028, slow, func: -0.007 / -0.029
-reference register (early / late)                          ns (pin 4.661 / 4.741, reference 4.668 /
-                                                           4.770); the estimate as above gives
-                                                           -0.140 and -0.059 ns at slow and fast
+``ptm_clk`` at its pin less the latency of the clk_port   STA, run 029, func, early / late: slow
+reference register of the port budgets                     -0.247 / -0.290 ns, typical -0.190 /
+                                                           -0.217, fast -0.140 / -0.164 (pin 4.532 /
+                                                           4.613 ns against 4.779 / 4.902 at slow)
+``lane_clk`` at its pin less the latency of the clk_sym    STA, run 029, func, early / late: slow
+reference register                                         -0.007 / -0.029 ns, typical -0.025 /
+                                                           -0.040, fast -0.024 / -0.036
 clk_il pin to ``ptm_clk`` and ``lane_clk`` pins, slow and  ``ptm_clk`` 4.612 and 2.081 ns, ``lane_clk``
 fast (gate simulation)                                     4.703 and 2.111 ns (run 027's final
                                                            netlists, SDF from the sign-off SPEF,
@@ -422,28 +423,30 @@ shift  fast    +0.010 (``ptm_sop``)          none           0.081 (``il_data[14]
 =====  ======  ============================  =============  ==========================
 
 The top's first views from a routed layout were made in run 028
-(``runs/028_top_handoff.rst``) from run 027's final layouts, with the
-partition's views of the same run in its four instances. Both abstracts
-pass the pin check (402 top pins and 227 partition pins, none off its side;
-supply pins on TopMetal2 and TopMetal1), and the model check passed at
-every corner in both modes at both levels. The top's largest differences,
-model less flat:
+(``runs/028_top_handoff.rst``) from run 027's final layouts, and again in
+run 029 (``runs/029_top_antenna.rst``) from that run's final layout of the
+top, with the partition's views of the same run in its four instances. The
+views of run 029 are the ones handed over. Both abstracts pass the pin
+check (402 top pins and 227 partition pins, none off its side; supply pins
+on TopMetal2 and TopMetal1), and the model check passed at every corner in
+both modes at both levels. The top's largest differences, model less flat,
+run 029:
 
 =====  ======  ================================  ==============================  ================================
 Mode   Corner  Setup optimism (ns)               Hold optimism (ns)              Pessimism (ns)
 =====  ======  ================================  ==============================  ================================
-func   slow    +0.0025 (``apb_wdata[21]``)       +0.0224 (``scan_in[1]``)        0.368 (``ptm_ready[15]``)
-shift  slow    +0.0025 (``apb_addr[6]``)         +0.0088 (``rst_n``)             0.336 (``scan_out[9]``)
-func   typ     +0.0021 (``apb_sel``)             +0.0171 (``scan_in[1]``)        0.260 (``ptm_ready[15]``)
-shift  typ     +0.0021 (``apb_addr[6]``)         +0.0084 (``rst_n``)             0.241 (``scan_out[7]``)
-func   fast    +0.0017 (``apb_addr[6]``)         +0.0130 (``scan_in[1]``)        0.193 (``ptm_ready[15]``)
-shift  fast    +0.0017 (``apb_sel``)             +0.0077 (``rst_n``)             0.189 (``scan_out[2]``)
+func   slow    +0.0026 (``apb_wdata[27]``)       +0.0209 (``scan_in[1]``)        0.369 (``ptm_ready[9]``)
+shift  slow    +0.0025 (``apb_wdata[17]``)       +0.0088 (``rst_n``)             0.336 (``scan_out[7]``)
+func   typ     +0.0021 (``apb_addr[7]``)         +0.0175 (``scan_in[2]``)        0.256 (``ptm_ready[15]``)
+shift  typ     +0.0021 (``apb_wdata[6]``)        +0.0084 (``rst_n``)             0.237 (``scan_out[2]``)
+func   fast    +0.0017 (``apb_wdata[22]``)       +0.0131 (``scan_in[2]``)        0.192 (``ptm_ready[14]``)
+shift  fast    +0.0017 (``apb_wdata[23]``)       +0.0076 (``rst_n``)             0.189 (``scan_out[13]``)
 =====  ======  ================================  ==============================  ================================
 
-The forwarded clocks' latency in the model was within 0.0010 ns of flat
+The forwarded clocks' latency in the model was within 0.0009 ns of flat
 timing in the functional mode; scan shift holds them. The partition's
-model in the same run was at most 0.0032 ns optimistic (hold,
-``scan_in[1]``) and 0.144 ns pessimistic (``il_valid``).
+model was at most 0.0032 ns optimistic (hold, ``scan_in[1]``) and 0.144 ns
+pessimistic (``il_valid``); its layout is run 027's in both runs.
 
 
 8 Checks
@@ -457,20 +460,19 @@ there. The state of each check that concerns the integrator is listed below.
 ====================================  ==================================================================
 Check                                 State
 ====================================  ==================================================================
-sign-off command, both levels         run 027: partition SIGNOFF PASS; top every check passed but
-                                      record (power 180.8 mW against the 165.8 recorded from run 020),
-                                      figure recorded since; its whole run repeated after that is in
-                                      the README
-flat timing across both levels        run 027: met in func and shift mode at the slow and fast corners
-                                      (worst setup +0.028 ns, worst hold +0.032 ns); tables in the
+sign-off command, both levels         release runs: top SIGNOFF PASS on run 029's layout (30 passed,
+                                      ``lock`` checked from the main checkout), partition SIGNOFF PASS
+                                      on run 027's layout (30 passed)
+flat timing across both levels        run 029: met in func and shift mode at the slow and fast corners
+                                      (worst setup +0.031 ns, worst hold +0.032 ns); tables in the
                                       specification's closure section
-clock tree skew, 0.6 ns               run 027: met at both corners (clk_il spread 0.493 ns slow),
-                                      insertion 5.487 ns against 6.0
-divided clock phase on gates          run 027: passed on the final netlists with SDF from the sign-off
+clock tree skew, 0.6 ns               run 029: met at both corners (clk_il spread 0.493 ns slow),
+                                      insertion 5.486 ns against 6.0
+divided clock phase on gates          run 029: passed on the final netlists with SDF from the sign-off
                                       SPEF at the slow and fast corners (11 rst_n releases, 4 presetn
                                       alone, 4 scan exits, every divided clock edge in phase)
-antennas, kit deck without diode      open on run 027 (22 markers at two gates of the top, record
-credit                                027); the sign-off antenna check passes
+antennas, kit deck without diode      run 029: 0 markers on the top's GDS (run 027: 22); the sign-off
+credit                                antenna check passes
 DRC                                   the kit's main, front-end and well rules pass; its extra rules
                                       are left out for a design over 10,000 cells, and density is not
                                       checked

@@ -12,9 +12,9 @@ the APB registers on the south side. The partitions run on clk_port
 (clk_il / 2). The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-<img src="runs/027_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
+<img src="runs/029_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
 
-*The top of run 027, routed and filled on run 022's clock tree: the four
+*The top of run 029, routed and filled on run 022's clock tree: the four
 partitions along the north edge, the eight banks in two rows facing their
 channel, the top's logic between them and the pins on the west, east and
 south edges. Its routed clock nets are in `runs/027_top_clock_final.png`,
@@ -22,29 +22,35 @@ the routed partition in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off at this commit: both levels pass the sign-off command on
-run 027's final layouts, but the project's strict antenna deck still fails
-on the top, and one `make signoff` from an empty build folder has not been
-run.** Run 027 (`runs/027_top_final.rst`) took the top built by run 026
-through its polish, trim, hold and final stages at commit `44e28b3` and ran
-`make THREADS=8 -j3 signoff` on both final layouts. The partition passes
-the sign-off command (`SIGNOFF PASS rtx_partition: 30 passed`, and with
-`--release` at commit `afcde5e`). The top's first run failed only `record`
-(power 180.8 mW against run 020's recorded 165.8); after the figure was
-recorded (commit `f6001c3`), the whole run on the same layout at commit
-`f8de2c5` ended `SIGNOFF PASS rtx_top: 31 passed` (worst setup +0.028 ns,
-slow, functional; worst hold +0.041 ns, fast). The project's own checks on
-the final layouts pass, except the strict antenna deck: flat timing across
-both levels in both modes at both corners, the clock tree at both corners
-(clk_il spread 0.493 ns at the slow corner against 0.6, latest sink 5.487
-ns against 6.0), utilization and channels, the IR drop of both levels
-added, the scan shift and four-state and phase simulations, and the phase
-simulation of the final netlists with their routed delays at both corners.
-The kit's antenna deck without its diode credit finds 22 markers at two
-gates of the top, each just over its ratio because OpenROAD's antenna check
-leaves out the gate's Metal1 pin (record 027); the fix in the top's final
-stage is being run (next record). The hand-off views of both levels from
-these layouts pass their checks (run 028).
+**Both levels pass the sign-off command, the top in a release run, and
+every own check passes on the final layouts (run 029 for the top, run 027
+for the partition); `signoff/pending` is empty. Release 1.0 is not
+declared:** one `make signoff` from an empty build folder has not been run,
+since the top's layout alone takes about 8.5 hours at THREADS=8 on this
+machine, over the six hours the closure allows (open items below).
+
+Run 029 (`runs/029_top_antenna.rst`) reran the top's final stage from run
+027's hold-fix database with a new antenna repair: every net within 10% of
+the cumulative rule that has no diode gets one (43 nets), because
+OpenROAD's antenna check leaves out the gate pin's Metal1 share that the
+kit's deck counts (record 027). On its layout, at commit `188b51c` (the
+flow equal to the main line's `9a56471`):
+- `signoff run --release` on the top: `SIGNOFF PASS rtx_top: 30 passed`
+  (setup +0.031 ns, slow, functional; hold +0.045 ns, fast; `lock` not
+  applicable in that checkout, and passing from the main one). The
+  partition's release run on its run-027 layout: `SIGNOFF PASS
+  rtx_partition: 30 passed` (commit `afcde5e`); the top's release run on
+  run 027's layout passed too (commit `8da7440`).
+- The strict antenna deck without diode credit: 0 markers (run 027: 22).
+- Flat timing across both levels in both modes at both corners (worst
+  setup +0.031 ns, worst hold +0.032 ns), the clock tree at both corners
+  (clk_il spread 0.493 ns slow against 0.6, latest sink 5.486 ns against
+  6.0), utilization and channels, the IR drop of both levels added
+  (0.098%), scan shift on the final netlists, and the divided-clock phase
+  simulation of the final netlists with SDF at the slow and fast corners.
+- Hand-off views of both levels (`make -j3 handoff`) pass the pin check
+  and the model check at every corner and mode (the top's model at most
+  0.021 ns optimistic).
 
 What changed since run 020, the last top layout that passed the sign-off
 command (on its old clock tree, commit `8326cad`):
@@ -78,9 +84,10 @@ command (on its old clock tree, commit `8326cad`):
   `lock` and `goals` checks pass.
 
 The figures in the table come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`). Run 027's figures come from its sign-off
-reports and own checks on the final layouts of commit `44e28b3`'s flow
-(record 027).
+one record per run in `runs/`). Run 029's figures come from its release
+sign-off run and own checks on the top's final layout of commit `188b51c`
+(record 029); run 027's from the partition's final layout of commit
+`44e28b3`'s flow (record 027).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -88,23 +95,28 @@ reports and own checks on the final layouts of commit `44e28b3`'s flow
 | Rate with staggered line starts, I=35 D=12 | 3130 | 3445 | bench `+test=staggered`, commit `8a974f0` | met |
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
-| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 027 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 027) | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns; top +0.028 ns (func, slow), shift +21.659 ns; flat across both levels +0.028 ns (func slow), +3.285 (func fast), +21.661 / +25.859 (shift) | sign-off slack check, `make check-flat-timing`, run 027 | met |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns; top +0.041 ns (func, fast), +0.044 (shift, fast); flat +0.032 ns (func fast), +0.044 (shift fast) | same, run 027 | met |
-| Insertion delay to any sink | 6.0 ns | 5.487 ns (slow), 2.455 ns (fast) | `make check-clock-tree`, final layouts, run 027 | met |
-| Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.260, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 027 | met |
-| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 027 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
+| Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 029 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 029) | met |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 027); top +0.031 ns (func, slow); flat across both levels +0.031 ns (func slow), +3.304 (func fast), +21.354 / +25.782 (shift) | sign-off slack check, `make check-flat-timing`, run 029 | met |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027); top +0.045 ns (fast); flat +0.032 ns (func fast), +0.045 (shift fast) | same, run 029 | met |
+| Insertion delay to any sink | 6.0 ns | 5.486 ns (slow), 2.454 ns (fast) | `make check-clock-tree`, final layouts, run 029 | met |
+| Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.259, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 029 | met |
+| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 029 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
 | Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,100 um2; top 29,144,300 um2 (run 020's floorplan, unchanged) | sign-off `goals` (partition); floorplan | met |
-| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 027 | met |
-| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 027 | met |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 027 | met |
-| Antennas, strict deck without diode credit | none | partition: 0 markers in its cell; top: 22 markers at two gates (cumulative ratios 201.78 and 201.36 against 200) | `make check-antenna-strict`, run 027 | open (cause found, fix not made) |
+| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 029 | met |
+| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 029 | met |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 029 | met |
+| Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it (run 027: 22 at two gates) | `make check-antenna-strict`, run 029 | met |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 checks passed (run 027, signoff 1.6d; `--release` too, commit `afcde5e`); top: SIGNOFF PASS, 31 checks passed (run 027's layout, commit `f8de2c5`, after the power figure was recorded at `f6001c3`) | `signoff run` | met |
+| Whole sign-off | SIGNOFF PASS | top: SIGNOFF PASS in a release run, 30 checks passed, `lock` passing from the main checkout (run 029, commit `188b51c`); partition: SIGNOFF PASS in a release run, 30 passed (run 027's layout, commit `afcde5e`); signoff 1.6d | `signoff run --release` | met |
 
 ## What is closed and what is open
+
+The figures here are those of runs 027, 028 and 029 (records in `runs/`);
+the docs and records stand at the commit that holds this README, and the
+top's final layout of run 029 was built at `188b51c`, whose flow is the
+main line's from `9a56471` on.
 
 Closed: the specification with its derived sizes and budgets and the clock
 plan, the review tables (`doc/design_review.rst`), the Murphi models, the
@@ -113,26 +125,26 @@ both modes, sign-off on the kit's own Liberty, the cause of the gap between
 the flat check and sign-off, shift-mode hold in the flow, the partition's
 final report on its own SPEF, the utilization band with its bad case, the
 partition-input slew rules (the polish stage's was removed, the trim
-stage's works; record 025), CI, and on run 027's final layouts: the
-partition's sign-off, the clock tree's skew and insertion targets at both
-corners, flat timing across both levels in both modes at both corners
-(with the closure tables in `doc/closure.rst`), utilization and channels,
-IR drop, and the scan shift simulation of the final netlists.
+stage's works; record 025), CI, the release runs of the sign-off command at
+both levels, and on the final layouts (run 029's top, run 027's
+partition): the clock tree's skew and insertion targets at both corners,
+flat timing across both levels in both modes at both corners (with the
+closure tables in `doc/closure.rst`, made from run 029's reports),
+utilization and channels, IR drop, the strict antenna deck, the scan shift
+and divided-clock phase simulations of the final netlists, and the
+hand-off views with their pin and model checks. `signoff/pending` is
+empty.
 
-Open (each stands in `signoff/pending` with its figure where it is a target):
-- The top's strict-deck antenna markers (22, at the SCD input of
-  `u_ingress0.head_q[1]` and at the input port net `ptm_data[61]`, record
-  027): OpenROAD's antenna check, which the final stage's rounds follow,
-  leaves out the gate's Metal1 pin share that the deck counts, and both
-  nets lie within that share of the rule. The fix, a repair round with a
-  margin for that share, is not made.
-- `make signoff` from an empty build folder at one commit has not been run.
-  Run 027 went on from run 026's build; by the two runs' stage times the
-  top's layout alone takes about 8.5 hours at THREADS=8 on the machine they
-  ran on (placement 25 minutes, routing 114, ECO 126, size-only 27, polish
-  32, trim 24, hold 25, final 114), and the top's sign-off run 84 minutes
-  more, over the six hours that the closure allows. Routing and the ECO
-  and final stages take most of it.
+Open (none is a sign-off row; each is written down here with its reason):
+- `make signoff` from an empty build folder at one commit has not been run,
+  so release 1.0 is not declared. Runs 027 and 029 went on from earlier
+  builds; by the stage times of runs 026 and 027, the top's layout alone
+  takes about 8.5 hours at THREADS=8 on this machine (placement 25
+  minutes, routing 114, ECO 126, size-only 27, polish 32, trim 24, hold 25,
+  final 114; run 029's final stage took 191 minutes on a loaded machine,
+  with its two antenna repairs), and the top's sign-off run 84 to 107
+  minutes more, over the six hours that the closure allows. Routing and
+  the ECO and final stages take most of it.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -143,20 +155,28 @@ Open (each stands in `signoff/pending` with its figure where it is a target):
   nominal latencies.
 - The closure tables list no pair for the forwarded clocks `ptm_clk` and
   `lane_clk`, which have no register sinks. Their skew to the port budgets'
-  reference registers is timed by STA at the slow corner only so far (run
-  028: `ptm_clk` -0.290 ns late, `lane_clk` -0.029 ns;
-  `doc/integration.rst` section 2.2); the hand-off's constraints session
-  writes it at every corner from the next views on.
-- Hand-off views: both levels' views were made from run 027's final
-  layouts (run 028, `runs/028_top_handoff.rst`, `make -j3 handoff-top`,
-  the three corners side by side in 28 minutes); both abstracts pass the
-  pin check and both levels' models pass the model check at every corner
-  and mode (the top's at most 0.0224 ns optimistic, hold at `scan_in[1]`).
-  They are views of a layout that still has the strict-deck markers.
-  Release 1.0 is not done.
+  reference registers is timed by STA in the hand-off's constraints
+  sessions at every corner (run 029: `ptm_clk` up to -0.290 ns, `lane_clk`
+  up to -0.040 ns; `doc/integration.rst` section 2.2). In scan shift that
+  output writes arrivals of 0.0 for the held clocks instead of saying they
+  are held (record 029).
+- The near-rule antenna repair places one diode a net by a 90% criterion;
+  it is judged by run 029's strict deck alone (0 markers), not by a per-net
+  margin figure.
 - Mutant survivors that no port shows (listed in the sign-off reports).
 - The kit's extra DRC rules are left out at both levels, as the command
   does for a design over 10,000 cells; DRC density is not checked.
+
+## Release
+
+Release 1.0 is not declared. Its terms are one `make signoff` from an
+empty build folder and `make handoff`, both at one commit, and CI passing
+from a fresh clone with an empty HOME. `make handoff` ran (run 029, commit
+`188b51c`); CI has not been run at this commit when this is written; and the release runs of the
+sign-off command passed at both levels on the final layouts (top: run 029,
+`SIGNOFF PASS rtx_top: 30 passed`; partition: `SIGNOFF PASS rtx_partition:
+30 passed`, commit `afcde5e`); the whole `make signoff` from an empty build
+folder has not run (open items).
 
 ## RTL freeze
 
