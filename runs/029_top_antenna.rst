@@ -157,8 +157,8 @@ signoff/rtx_top.toml --release --out build/signoff/rtx_top``, 6401 s)::
    SIGNOFF PASS rtx_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ``lock`` was not applicable here only because the second checkout lies
-where no locked files sit beside it (``there is no ../shared/lock, so
-nothing was compared``); its ``signoff/`` folder is equal to the main
+where the locked files it is compared with are not beside it (the command
+said that nothing was compared); its ``signoff/`` folder is equal to the main
 line's, where ``signoff run signoff/rtx_top.toml --only lock`` and the same
 for the partition pass (2 of 2 items each). The partition's layout is run
 027's, whose release run passed (record 027).
