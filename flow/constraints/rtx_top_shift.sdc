@@ -40,6 +40,21 @@ set_case_analysis 1 [get_ports scan_en]
 # scan shift: divider gates open and reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 
+# The divider gates (sg13g2_slgcp) pass every clk_il pulse in this mode: the
+# cell latches GATE or SCE as its enable, and test_mode holds SCE at 1 while
+# the divider's enable logic holds GATE at 0. The timer takes such a gate's
+# output as the constant 0, so without the line below it would leave every
+# register behind the gates untimed in this mode: the clk_port and clk_sym
+# regions, the partitions and the forwarded clocks (record 030: 2,799
+# unconstrained endpoints on run 030's routed layout, 2 with the line, the
+# two forwarded clock ports, which are clock outputs). GATE is set to 1,
+# the value that the cell's enable has in this mode.
+set divider_gates [get_pins {u_clock_reset.u_gate_port*.u_cell/GATE u_clock_reset.u_gate_sym.u_cell/GATE}]
+if { [llength $divider_gates] != 5 } {
+  error "rtx_top_shift.sdc: [llength $divider_gates] divider gate enables found, 5 expected"
+}
+set_case_analysis 1 $divider_gates
+
 source [file join [file dirname [file normalize [info script]]] rtx_environment.sdc]
 
 # ============================================================================

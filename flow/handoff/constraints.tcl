@@ -158,6 +158,23 @@ set skews 0
 dict for {clock port} [dict get $restated forwarded] {
   set master [dict get $restated forwarded_master $clock]
   set pin [sta::find_pin $port]
+  # A port that its master clock does not reach reads arrivals of 0.0 here
+  # (scan shift before the divider gate enables were set, record 030), so
+  # the master must reach the port's driver.
+  set reached 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] {
+    if { [get_property $driver direction] ne "output" } {
+      continue
+    }
+    foreach driver_clock [get_property $driver clocks] {
+      if { [get_name $driver_clock] eq $master } {
+        incr reached
+      }
+    }
+  }
+  if { $reached == 0 } {
+    error "$master does not reach the driver of the forwarded clock's port $port in $mode mode"
+  }
   set low  [get_property $pin arrival_min_rise]
   set high [get_property $pin arrival_max_rise]
   set edge [ns [[sta::find_clock $master] time rise]]

@@ -24,6 +24,26 @@ close $out
 flat_level $bare
 file delete $bare
 
+# A case value on a pin inside the level (the top's divider gate enables in
+# scan shift, flow/constraints/rtx_top_shift.sdc) names no object of the
+# model, so the model's constraints leave it out; it shapes the arcs that
+# the model is written with, so it is set here as the level's own
+# constraints set it, from the constraints session's copy of them.
+set written [file join $work_dir ${design}_${mode}_$corner.written.sdc]
+if { ![file readable $written] } {
+  error "missing constraints $written"
+}
+set in [open $written]
+set cases 0
+foreach line [split [string map [list "\\\n" ""] [read $in]] \n] {
+  if { [regexp {^\s*set_case_analysis \S+ \[get_pins } $line] } {
+    eval $line
+    incr cases
+  }
+}
+close $in
+puts "case values on pins inside the level: $cases"
+
 # Each input keeps the slew that its driving cell gave it in the constraints
 # session, so that the first cells behind it, the clock's included, are
 # timed as flat timing times them.

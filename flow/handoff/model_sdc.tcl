@@ -132,6 +132,14 @@ proc write_model_sdc { written path header } {
           continue
         }
       }
+      set_case_analysis {
+        # A case value on a pin inside the level (the top's divider gate
+        # enables in scan shift) shapes the arcs that the model is written
+        # with, and names no object of the model.
+        if { [regexp {^set_case_analysis \S+ \[get_pins } $line] } {
+          continue
+        }
+      }
       set_clock_uncertainty {
         if { [regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value name] } {
           dict set uncertainty $name,$check $value
