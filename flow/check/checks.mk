@@ -11,7 +11,7 @@ CHECK_PYTHON  ?= python3
 
 .PHONY: check-flat-timing check-clock-tree check-utilization check-ir clock-picture \
         check-flat-timing-case check-clock-tree-case check-utilization-case check-ir-case \
-        flat-timing-case-run clock-tree-case-run closure-tables closure-tables-case closure-tables-pending \
+        flat-timing-case-run flat-timing-held-case-run check-flat-timing-held-case clock-tree-case-run closure-tables closure-tables-case closure-tables-pending \
         check-handoff check-handoff-model check-handoff-pins check-handoff-case handoff-model-case-run \
         handoff-pins-case-run
 
@@ -93,6 +93,17 @@ check-flat-timing-case:
 	@grep -q "^FAIL setup clk_port -> clk_port .* at u_partition1/" $(CHECKS)/flat_timing_case/timing_func_slow.rpt || \
 	  { echo "FAIL check-flat-timing did not name the slow net inside u_partition1"; exit 1; }
 	@echo "PASS check-flat-timing failed on the slow net inside u_partition1"
+
+# The shift mode with the divider gates held at 0 by the timer
+flat-timing-held-case-run:
+	$(call flat_check,timing,shift,fast,$(CHECKS)/flat_timing_held_case,tests/cases/check_flat_timing_held_gates.tcl)
+
+check-flat-timing-held-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-held-case-run; then \
+	  echo "FAIL check-flat-timing passed the shift mode with the divider gates held"; exit 1; fi
+	@grep -q "^FAIL [0-9]* endpoints have no check in shift mode: .*u_" $(CHECKS)/flat_timing_held_case/timing_shift_fast.rpt || \
+	  { echo "FAIL check-flat-timing did not name the untimed endpoints behind the divider gates"; exit 1; }
+	@echo "PASS check-flat-timing failed on the shift mode with the divider gates held"
 
 clock-tree-case-run:
 	$(call flat_check,clocks,func,slow,$(CHECKS)/clock_tree_case,tests/cases/check_clock_tree_late_gate.tcl)

@@ -186,6 +186,60 @@ if { !$development } {
   say ""
 }
 
+# ----------------------------------------------------------------------------
+# Endpoints without a check
+# ----------------------------------------------------------------------------
+# Every register input and output port has a check in both modes but the
+# forwarded clock ports, which are clock outputs, and the data inputs of
+# synchronizer first stages, which take asynchronous inputs and crossings
+# (sign-off's crossings check judges those). A clock that
+# the timer takes as a constant leaves every register behind it untimed, as
+# the divider gates did in scan shift before their enables were set there
+# (record 030: 2,799 endpoints on run 030's routed layout).
+set clock_outputs {ptm_clk lane_clk}
+if { $part eq "timing" } {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -verbose
+  set text [sta::redirect_string_end]
+  set stated 0
+  set unconstrained {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if { $line eq "" } {
+      continue
+    }
+    if { [regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> stated] } {
+      continue
+    }
+    if { [regexp {\s} $line] } {
+      fail "unconstrained endpoint report not understood: $line"
+      continue
+    }
+    lappend unconstrained $line
+  }
+  if { $stated != [llength $unconstrained] } {
+    fail "unconstrained endpoint report states $stated and lists [llength $unconstrained]"
+  }
+  set others {}
+  set synchronizers 0
+  foreach endpoint $unconstrained {
+    if { $endpoint in $clock_outputs } {
+      continue
+    }
+    if { [string match {*_sync.stage1*/D} $endpoint] } {
+      incr synchronizers
+      continue
+    }
+    lappend others $endpoint
+  }
+  say "unconstrained endpoints: [llength $unconstrained], of them $synchronizers synchronizer first stages,\
+       [llength $others] others besides the forwarded clock ports"
+  if { [llength $others] } {
+    fail "[llength $others] endpoints have no check in $mode mode: [lrange $others 0 9]"
+  }
+  say ""
+}
+
 set clock_names [lmap clock [all_clocks] { get_name $clock }]
 
 # ============================================================================
