@@ -162,7 +162,11 @@ dict for {clock port} [dict get $restated forwarded] {
   # (scan shift before the divider gate enables were set, record 030), so
   # the master must reach the port's driver.
   set reached 0
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] {
+  set port_net [get_nets -quiet $port]
+  if { $port_net eq "" } {
+    error "no net named as the forwarded clock's port $port"
+  }
+  foreach driver [get_pins -quiet -of_objects $port_net] {
     if { [get_property $driver direction] ne "output" } {
       continue
     }
