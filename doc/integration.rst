@@ -133,7 +133,10 @@ that the neighbour launches on ``ptm_clk`` arrives that much earlier
 against the block's capture; the neighbour's timing must count this skew.
 ``lane_clk`` is within 0.04 ns of its reference. The figures come from the hand-off's
 constraints sessions (``build/handoff/work/rtx_top/*.forwarded``), with
-nominal latencies, in the functional mode; scan shift holds both clocks.
+nominal latencies, in the functional mode. In scan shift both clocks
+follow clk_il through the open divider gates (section 3.1); the views of
+runs 028 and 029 were made with shift constraints under which the timer
+held them, so they give no shift-mode skew (record 030).
 
 =========================================================  ============================
 Figure                                                     Value
@@ -444,7 +447,12 @@ shift  fast    +0.0017 (``apb_wdata[23]``)       +0.0076 (``rst_n``)            
 =====  ======  ================================  ==============================  ================================
 
 The forwarded clocks' latency in the model was within 0.0009 ns of flat
-timing in the functional mode; scan shift holds them. The partition's
+timing in the functional mode. The shift-mode models and constraints of
+runs 028 and 029 were written with shift constraints under which the timer
+took the divider gates' outputs as the constant 0 (record 030), so they
+time neither the forwarded clocks nor any register behind the divider
+gates in that mode: the partitions and the clk_port and clk_sym regions.
+Shift-mode views of the rebuilt top replace them. The partition's
 model was at most 0.0032 ns optimistic (hold, ``scan_in[1]``) and 0.144 ns
 pessimistic (``il_valid``); its layout is run 027's in both runs.
 
@@ -460,12 +468,16 @@ there. The state of each check that concerns the integrator is listed below.
 ====================================  ==================================================================
 Check                                 State
 ====================================  ==================================================================
-sign-off command, both levels         release runs: top SIGNOFF PASS on run 029's layout (30 passed,
-                                      ``lock`` checked from the main checkout), partition SIGNOFF PASS
-                                      on run 027's layout (30 passed)
-flat timing across both levels        run 029: met in func and shift mode at the slow and fast corners
-                                      (worst setup +0.031 ns, worst hold +0.032 ns); tables in the
-                                      specification's closure section
+sign-off command, both levels         release runs: partition SIGNOFF PASS on run 030's layout (30
+                                      passed, equal to run 027's); top SIGNOFF PASS on run 029's
+                                      layout (30 passed) with the earlier scan shift constraints, which
+                                      left the registers behind the divider gates untimed; with the
+                                      corrected ones shift-mode hold misses by 0.066 ns at the fast
+                                      corner (run 030), so the top is not signed off
+flat timing across both levels        run 029: met in the functional mode at the slow and fast corners
+                                      (worst setup +0.031 ns, worst hold +0.032 ns); its shift-mode
+                                      figures did not time the registers behind the divider gates
+                                      (run 030); tables in the specification's closure section
 clock tree skew, 0.6 ns               run 029: met at both corners (clk_il spread 0.493 ns slow),
                                       insertion 5.486 ns against 6.0
 divided clock phase on gates          run 029: passed on the final netlists with SDF from the sign-off

@@ -22,12 +22,25 @@ the routed partition in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Both levels pass the sign-off command, the top in a release run, and
-every own check passes on the final layouts (run 029 for the top, run 027
-for the partition); `signoff/pending` is empty. Release 1.0 is not
-declared:** one `make signoff` from an empty build folder has not been run,
-since the top's layout alone takes about 8.5 hours at THREADS=8 on this
-machine, over the six hours the closure allows (open items below).
+**Not signed off.** Run 030 (`runs/030_rebuild_shift_gates.rst`) found
+that the top's scan shift constraints left every register behind the five
+divider gates untimed: the timer took the gated clocks as the constant 0
+there (2,799 endpoints without a check on the routed top). The
+constraints are corrected (commit `348e073`), and with them the top's
+final layout of runs 029 and 030 misses shift-mode hold at the fast
+corner by 0.066 ns at 6 endpoints (tester inputs into clk_sym-region
+registers).
+The top must be rebuilt with the corrected constraints, which `make` does
+from the top's floorplan stage on; that run has not been made yet, and
+`signoff/pending` holds the row. The sign-off passes below were runs of
+the earlier constraints. Release 1.0 is not declared.
+
+Run 030 was also the first `make -j3 signoff` from an empty build folder
+(commit `7648a85`): on this machine the top's layout took 5 hours 21
+minutes (placement 12 minutes, routing 71, ECO 70, final 87),
+and the partition's sign-off run passed with run 027's figures. The run
+had reached the top's sign-off step when the session had to land; stage
+times are in the record.
 
 Run 029 (`runs/029_top_antenna.rst`) reran the top's final stage from run
 027's hold-fix database with a new antenna repair: every net within 10% of
@@ -43,7 +56,8 @@ flow equal to the main line's `9a56471`):
   run 027's layout passed too (commit `8da7440`).
 - The strict antenna deck without diode credit: 0 markers (run 027: 22).
 - Flat timing across both levels in both modes at both corners (worst
-  setup +0.031 ns, worst hold +0.032 ns), the clock tree at both corners
+  setup +0.031 ns, worst hold +0.032 ns; in scan shift without the
+  registers behind the divider gates, run 030), the clock tree at both corners
   (clk_il spread 0.493 ns slow against 0.6, latest sink 5.486 ns against
   6.0), utilization and channels, the IR drop of both levels added
   (0.098%), scan shift on the final netlists, and the divided-clock phase
@@ -87,7 +101,8 @@ The figures in the table come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`). Run 029's figures come from its release
 sign-off run and own checks on the top's final layout of commit `188b51c`
 (record 029); run 027's from the partition's final layout of commit
-`44e28b3`'s flow (record 027).
+`44e28b3`'s flow (record 027); run 030's from the rebuild at `7648a85` and
+the corrected shift constraints of `348e073` (record 030).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -96,8 +111,8 @@ sign-off run and own checks on the top's final layout of commit `188b51c`
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `8a974f0` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 029 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 029) | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 027); top +0.031 ns (func, slow); flat across both levels +0.031 ns (func slow), +3.304 (func fast), +21.354 / +25.782 (shift) | sign-off slack check, `make check-flat-timing`, run 029 | met |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027); top +0.045 ns (fast); flat +0.032 ns (func fast), +0.045 (shift fast) | same, run 029 | met |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 027); top +0.031 ns (func, slow); flat across both levels +0.031 ns (func slow), +3.304 (func fast); scan shift +21.354 / +25.782 with the earlier constraints, which left the registers behind the divider gates untimed (run 030) | sign-off slack check, `make check-flat-timing`, run 029 | met in the functional mode; scan shift to be shown on the rebuilt top |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027); top +0.045 ns (fast) and flat +0.032 ns (func fast) in the functional mode (run 029); scan shift at the fast corner with the corrected constraints -0.066 ns, 6 endpoints (run 030's final layout, equal to run 029's) | sign-off slack check, runs 029 and 030 | not met in scan shift (open) |
 | Insertion delay to any sink | 6.0 ns | 5.486 ns (slow), 2.454 ns (fast) | `make check-clock-tree`, final layouts, run 029 | met |
 | Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.259, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 029 | met |
 | Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 029 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
@@ -109,11 +124,11 @@ sign-off run and own checks on the top's final layout of commit `188b51c`
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | top: SIGNOFF PASS in a release run, 30 checks passed, `lock` passing from the main checkout (run 029, commit `188b51c`); partition: SIGNOFF PASS in a release run, 30 passed (run 027's layout, commit `afcde5e`); signoff 1.6d | `signoff run --release` | met |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS in a release run, 30 passed (run 030's layout, equal to run 027's, commit `7648a85`); top: SIGNOFF PASS in a release run, 30 passed (run 029, commit `188b51c`), with the earlier shift constraints; with the corrected ones the slack check fails (run 030); signoff 1.6d | `signoff run --release` | not met for the top (open) |
 
 ## What is closed and what is open
 
-The figures here are those of runs 027, 028 and 029 (records in `runs/`);
+The figures here are those of runs 027 to 030 (records in `runs/`);
 the docs and records stand at the commit that holds this README, and the
 top's final layout of run 029 was built at `188b51c`, whose flow is the
 main line's from `9a56471` on.
@@ -121,30 +136,42 @@ main line's from `9a56471` on.
 Closed: the specification with its derived sizes and budgets and the clock
 plan, the review tables (`doc/design_review.rst`), the Murphi models, the
 RTL at full size, the self-checking bench, constraints for both levels in
-both modes, sign-off on the kit's own Liberty, the cause of the gap between
+both modes (the top's scan shift corrected in run 030), sign-off on the kit's own Liberty, the cause of the gap between
 the flat check and sign-off, shift-mode hold in the flow, the partition's
 final report on its own SPEF, the utilization band with its bad case, the
 partition-input slew rules (the polish stage's was removed, the trim
 stage's works; record 025), CI, the release runs of the sign-off command at
 both levels, and on the final layouts (run 029's top, run 027's
 partition): the clock tree's skew and insertion targets at both corners,
-flat timing across both levels in both modes at both corners (with the
+flat timing across both levels in the functional mode at both corners (with the
 closure tables in `doc/closure.rst`, made from run 029's reports),
 utilization and channels, IR drop, the strict antenna deck, the scan shift
 and divided-clock phase simulations of the final netlists, and the
-hand-off views with their pin and model checks. `signoff/pending` is
-empty.
+hand-off views with their pin and model checks (their scan shift models
+and constraints carry the gap of run 030). `signoff/pending` holds the
+top's slack row of run 030.
 
-Open (none is a sign-off row; each is written down here with its reason):
-- `make signoff` from an empty build folder at one commit has not been run,
-  so release 1.0 is not declared. Runs 027 and 029 went on from earlier
-  builds; by the stage times of runs 026 and 027, the top's layout alone
-  takes about 8.5 hours at THREADS=8 on this machine (placement 25
-  minutes, routing 114, ECO 126, size-only 27, polish 32, trim 24, hold 25,
-  final 114; run 029's final stage took 191 minutes on a loaded machine,
-  with its two antenna repairs), and the top's sign-off run 84 to 107
-  minutes more, over the six hours that the closure allows. Routing and
-  the ECO and final stages take most of it.
+Open (each is written down here with its reason):
+- Scan shift behind the divider gates (run 030): with the corrected
+  constraints the top's final layout misses shift-mode hold at the fast
+  corner by 0.066 ns (6 endpoints, `rtx_top:slack` in `signoff/pending`).
+  The top's layout is to be rebuilt from its floorplan stage with them; at
+  the placed hold stage the flow then finds 1,613 shift-mode hold endpoints
+  instead of 1,337 and inserts 1,547 buffers instead of 1,217. The
+  sign-off passes of runs 020 to 029, the shift-mode rows of the closure
+  tables (`doc/closure.rst`, run 029) and the shift-mode hand-off views of
+  runs 028 and 029 were made with the earlier constraints and did not time
+  those registers.
+- `make signoff` from an empty build folder at one commit has not run to
+  its end, so release 1.0 is not declared. Run 030 started one at
+  `7648a85`; on this machine the top's layout took 5 hours 21 minutes at
+  THREADS=8 (routing 71 minutes, ECO 70, final 87; the partition's
+  whole layout 37 minutes beside it), and the top's sign-off run and checks
+  add about an hour, so the whole run takes about six and a half hours,
+  over the six hours that the closure allows. Routing (about 25 of its 71 minutes on the last few
+  hundred violations, on one core) and the ECO and final stages take most
+  of it. On the machine of runs 026 and 027 the same sessions took about
+  twice as long.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -157,9 +184,10 @@ Open (none is a sign-off row; each is written down here with its reason):
   `lane_clk`, which have no register sinks. Their skew to the port budgets'
   reference registers is timed by STA in the hand-off's constraints
   sessions at every corner (run 029: `ptm_clk` up to -0.290 ns, `lane_clk`
-  up to -0.040 ns; `doc/integration.rst` section 2.2). In scan shift that
-  output writes arrivals of 0.0 for the held clocks instead of saying they
-  are held (record 029).
+  up to -0.040 ns; `doc/integration.rst` section 2.2). The shift-mode
+  lines of runs 028 and 029 read 0.0 because the timer held the clocks
+  (run 030); the output now stops where the master clock does not reach
+  the port.
 - The near-rule antenna repair places one diode a net by a 90% criterion;
   it is judged by run 029's strict deck alone (0 markers), not by a per-net
   margin figure.
@@ -171,12 +199,13 @@ Open (none is a sign-off row; each is written down here with its reason):
 
 Release 1.0 is not declared. Its terms are one `make signoff` from an
 empty build folder and `make handoff`, both at one commit, and CI passing
-from a fresh clone with an empty HOME. `make handoff` ran (run 029, commit
-`188b51c`); CI has not been run at this commit when this is written; and the release runs of the
-sign-off command passed at both levels on the final layouts (top: run 029,
-`SIGNOFF PASS rtx_top: 30 passed`; partition: `SIGNOFF PASS rtx_partition:
-30 passed`, commit `afcde5e`); the whole `make signoff` from an empty build
-folder has not run (open items).
+from a fresh clone with an empty HOME. Run 030 started `make -j3 signoff`
+from an empty build folder at `7648a85` and had reached the top's sign-off
+step when the session ended; the partition's hand-off views were made at
+that commit, and CI passed at it. Since then the shift constraints were
+corrected (commit `348e073`), which changes the top's layout, so the
+release needs a new run from an empty build folder at a commit with the
+corrected constraints (open items).
 
 ## RTL freeze
 
