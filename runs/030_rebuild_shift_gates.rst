@@ -73,8 +73,8 @@ and the utilization check beside it::
 
 The sign-off run, the strict antenna deck and the checks that read the
 sign-off run (flat timing, clock tree, IR, phase on the final netlists)
-had not ended when the session had to land, so this run has no closing
-line. Measured so far, the whole run takes the 5 h 21 min to the end of
+had not ended at 03:23, when the make was stopped so that the session
+could land, so this run has no closing line. Measured so far, the whole run takes the 5 h 21 min to the end of
 the top's final stage plus the top's sign-off run and the checks behind
 it (84 to 107 minutes on run 026's slower machine, so about one hour here):
 about six hours and a half, over the six hours that the closure allows.
