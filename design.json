@@ -59,7 +59,8 @@
     "top": "rtx_tb",
     "files": [
       "tb/rtx_tb_pkg.sv",
-      "tb/rtx_tb.sv"
+      "tb/rtx_tb.sv",
+      "tb/rtx_partition_checks.sv"
     ],
     "inc": [],
     "data": [

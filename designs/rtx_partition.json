@@ -47,7 +47,8 @@
       "rtl/top/rtx_staging.sv",
       "rtl/top/rtx_top.sv",
       "tb/rtx_tb_pkg.sv",
-      "tb/rtx_tb.sv"
+      "tb/rtx_tb.sv",
+      "tb/rtx_partition_checks.sv"
     ],
     "inc": [],
     "data": [

@@ -137,6 +137,8 @@ Name                Dir    Width  Clock     Budget        Description
 
 The ``stat_*`` pulses last one clk_port cycle, at most one per line per cycle.
 ``il_credit[l]`` gives at most one pulse per line per clk_port cycle.
+While ``rst_port_n`` is low, every output except ``scan_out`` is 0, from the
+moment the reset falls and also while clk_port is stopped.
 
 
 3 Port protocols

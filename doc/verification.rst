@@ -170,6 +170,19 @@ File                       Checks
 ``dtu_stream.hex``         RS path and header fields of three encoded DTUs
 =========================  =====================================================
 
+1.9 Partition ports
+-------------------
+
+``tb/rtx_partition_checks.sv`` is bound to every ``rtx_partition`` instance and
+reads only that partition's ports, which hold in its RTL, its netlists and
+the sign-off command's mutants alike. In every run it checks that every
+output except ``scan_out`` is 0 while ``rst_port_n`` is low (interface
+document, section 2): 0.1 ns after the reset falls, at every clk_port edge
+during it, and as it rises, since clk_port stops during the reset. Nothing
+is judged before the reset's first fall. The top's ports cannot show this
+for ``il_count`` and ``il_data``, because the top reads them only with
+``il_valid``. A failure ends the run with ``$error``.
+
 2 Runs
 ======
 
