@@ -59,8 +59,7 @@
     "top": "rtx_tb",
     "files": [
       "tb/rtx_tb_pkg.sv",
-      "tb/rtx_tb.sv",
-      "tb/rtx_partition_checks.sv"
+      "tb/rtx_tb.sv"
     ],
     "inc": [],
     "data": [

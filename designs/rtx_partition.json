@@ -47,8 +47,7 @@
       "rtl/top/rtx_staging.sv",
       "rtl/top/rtx_top.sv",
       "tb/rtx_tb_pkg.sv",
-      "tb/rtx_tb.sv",
-      "tb/rtx_partition_checks.sv"
+      "tb/rtx_tb.sv"
     ],
     "inc": [],
     "data": [

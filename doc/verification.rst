@@ -170,18 +170,42 @@ File                       Checks
 ``dtu_stream.hex``         RS path and header fields of three encoded DTUs
 =========================  =====================================================
 
-1.9 Partition ports
+1.9 Partition bench
 -------------------
 
-``tb/rtx_partition_checks.sv`` is bound to every ``rtx_partition`` instance and
-reads only that partition's ports, which hold in its RTL, its netlists and
-the sign-off command's mutants alike. In every run it checks that every
-output except ``scan_out`` is 0 while ``rst_port_n`` is low (interface
-document, section 2): 0.1 ns after the reset falls, at every clk_port edge
-during it, and as it rises, since clk_port stops during the reset. Nothing
-is judged before the reset's first fall. The top's ports cannot show this
-for ``il_count`` and ``il_data``, because the top reads them only with
-``il_valid``. A failure ends the run with ``$error``.
+``tb/rtx_partition_tb.sv`` drives ``rtx_partition`` alone, as its own dut, to
+test ``rst_port_n`` in traffic at the partition's ports. In the top's bench
+that reset always comes with the top's own, and the top reads ``il_count``
+and ``il_data`` only with ``il_valid``, so the top's ports cannot show their
+values during the reset. The sign-off command runs it as an extra bench of
+the partition, which counts for coverage and mutants but not at a release.
+
+Its four lines use short DTUs (N, R, Q of 32, 2, 1; 40, 4, 2; 64, 0, 1 and
+240, 16, 1), so that the sender is busy within each round. The source offers
+one word per clk_port cycle, round-robin among the lines whose ready bit is
+high, in packets of 8 words, and every byte on ``il_*`` returns its credit,
+one per line per cycle. The first reset falls before the first clock edge
+with ``test_mode`` high, as in the top's bench. Twelve more resets follow
+after 300 to 700 cycles each and last 4 to 12 cycles. Every second one falls
+1 ns after a falling edge at which ``il_*`` carries a pair, the others at a
+random point of the period away from the rising edge. In half of them
+clk_port stops as the reset falls and restarts one cycle after the release,
+as in the top. The checks are listed below.
+
+========================  ======================================================
+Check                     Rule
+========================  ======================================================
+outputs during the reset  every output except ``scan_out`` is 0 (interface
+                          document, section 2), 0.1 ns after the fall, at every
+                          clk_port edge during it and as it rises
+first DTU after a reset   SID 0 and a TS not beyond the clk_port cycles since the
+                          release, on every line
+first access              the first word after each release carries
+                          ``ptm_sop``, and every such word offered at a high
+                          ready bit gives one ``stat_packet`` pulse within four
+                          cycles
+progress                  every line starts a DTU after every reset
+========================  ======================================================
 
 2 Runs
 ======
@@ -205,6 +229,9 @@ Run              Purpose                                           Covers       
 
 The cycle counts include the power-on sequence and the counter reads. The
 eight runs take about 30 s together in RTL simulation with Verilator.
+The partition bench of section 1.9 has two runs, ``+test=reset`` with
+``+seed=1`` and ``+seed=2``, of about 6,700 clk_port cycles each, which take
+well under a second together.
 
 Every traffic run also checks, on every line, the deinterleaved stream, the
 RS check bytes, the DTU fields, the payload order, every replay, the replay

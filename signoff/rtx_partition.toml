@@ -17,6 +17,19 @@ gds   = "build/rtx_partition/final/rtx_partition.gds"
 extra_rules = false
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# rst_port_n alone in traffic, at the partition's own ports. In the top's
+# bench the reset always comes with the top's, and the top reads il_count
+# and il_data only with il_valid.
+[[extra_bench]]
+top       = "rtx_partition_tb"
+files     = ["tb/rtx_partition_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=reset +seed=1", "+test=reset +seed=2"]
+
+# ============================================================================
 # Corners
 # ============================================================================
 
