@@ -432,6 +432,31 @@ The following are not checked by this testbench:
 - counter wrap at 65,536;
 - scan chains, which the RTL does not stitch (section 4 covers them).
 
+3.1 Surviving mutants
+---------------------
+
+The sign-off command's mutants check of the partition leaves the two
+survivors below. Neither can be caught by a test that holds to the
+specification, so both stay as listed misses.
+
+=========================  ===========================  =====================================
+Mutant                     Change                       Reason
+=========================  ===========================  =====================================
+91, ``rtx_slot_table.sv``  bit 1 of one slot's age      equivalent: the age is read only in
+                           increment on line 0 held     the comparison with ``HISTORY`` = 2,
+                           at 1, so the age steps 0,    and 3 steps to 2 as 1 does, so every
+                           3, 2 in place of 0, 1, 2     slot state, choice and output is the
+                                                        same
+107, ``rtx_framer.sv``     the open step no longer      the open uses no store macro, and
+                           waits while the framer's     which of the framer and the sender
+                           store write waits for a      waits is free (interface document,
+                           sender read                  section 5.11); only the cycle of the
+                                                        opening moves, and with it the TS
+                                                        sample, the ready bits and the
+                                                        framer's later steps, all within the
+                                                        stated rules
+=========================  ===========================  =====================================
+
 4 Own simulations and layout checks
 ===================================
 
