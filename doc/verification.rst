@@ -457,6 +457,35 @@ Mutant                     Change                       Reason
                                                         stated rules
 =========================  ===========================  =====================================
 
+The top's mutants check (26 of 30 and 17 of 20 caught) leaves the seven
+survivors below. In the first five the change is undone before anything
+reads it: the register is reloaded or cleared during or just after the
+reset, or the repeated access writes or reads the same value again. The
+last two sit in the slot logic of one partition instance and need a NACK
+role on that line, while the ``nack`` run gives the roles to partitions 0
+and 1 and the expiry test to partitions 2 and 3, with the probe role on two
+lines only.
+
+=============================================  ============================================
+Mutant                                         Why the bench does not see it
+=============================================  ============================================
+6, RRC router ``valid_out_q`` without reset    reloaded with 0 at the first clk_port edge
+                                               after the reset, before the partition leaves
+                                               its own reset
+7, partition 3 ``return_valid`` without reset  the same, and the sender is inactive
+12, bank port 3 ``command_valid`` held at 1    repeats the last command, which writes the
+                                               same byte again or reads the same word again
+15, ``line_started`` without reset             cleared at clk_il edges during the reset,
+                                               since the line enables are held at 0 there
+91, partition 2 store write valid held at 1    repeats the framer's last store write while
+                                               the macro is free
+100, partition 3 slot never leaves SENDING     the slot is lost to later DTUs, and its NACK
+after its DTU ends                             is dropped; no NACK role runs on partition 3
+103, partition 1 line 2 slot age not cleared   the slot may be reused at once; line 2 of
+when its own DTU ends                          partition 1 acknowledges its DTUs (valid
+                                               role), so the framer takes FREE slots
+=============================================  ============================================
+
 4 Own simulations and layout checks
 ===================================
 
