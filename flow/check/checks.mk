@@ -94,15 +94,17 @@ check-flat-timing-case:
 	  { echo "FAIL check-flat-timing did not name the slow net inside u_partition1"; exit 1; }
 	@echo "PASS check-flat-timing failed on the slow net inside u_partition1"
 
-# The shift mode with the divider gates held at 0 by the timer
+# The shift mode with the divider gates held at 0 by the timer. The check
+# lists the first ten untimed endpoints in the timer's order, ports first,
+# so the case asks for their count (40,611 on run 030's layouts).
 flat-timing-held-case-run:
 	$(call flat_check,timing,shift,fast,$(CHECKS)/flat_timing_held_case,tests/cases/check_flat_timing_held_gates.tcl)
 
 check-flat-timing-held-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-held-case-run; then \
 	  echo "FAIL check-flat-timing passed the shift mode with the divider gates held"; exit 1; fi
-	@grep -q "^FAIL [0-9]* endpoints have no check in shift mode: .*u_" $(CHECKS)/flat_timing_held_case/timing_shift_fast.rpt || \
-	  { echo "FAIL check-flat-timing did not name the untimed endpoints behind the divider gates"; exit 1; }
+	@grep -q -E "^FAIL [0-9]{4,} endpoints have no check in shift mode: " $(CHECKS)/flat_timing_held_case/timing_shift_fast.rpt || \
+	  { echo "FAIL check-flat-timing did not count the untimed endpoints behind the divider gates"; exit 1; }
 	@echo "PASS check-flat-timing failed on the shift mode with the divider gates held"
 
 clock-tree-case-run:
