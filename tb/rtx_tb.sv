@@ -406,10 +406,14 @@ module rtx_tb;
   int          record_len [LINES][256];
   int          record_ts [LINES][256];
   bit          acked [LINES][256];
+  longint      sent_start [LINES][256];
+  bit          sent_replay [LINES][256];
+  bit          ack_driven [LINES][256];
 
   longint      drops_expected [LINES];
   longint      nacks_sent [LINES];
   longint      nacks_must [LINES];
+  longint      replays_nacked [LINES];
   longint      race_replayed;
   longint      race_dropped;
   longint      race_sent;
@@ -431,7 +435,7 @@ module rtx_tb;
   longint      sched_pos [LINES];
   int          sched_sid [LINES];
   int          sched_intent [LINES];
-  bit          probe_again [LINES];
+  bit          nacked_again [LINES][256];
   int          race_step;
   longint      warm_bytes;
   bit          nack_current;
@@ -478,6 +482,34 @@ module rtx_tb;
     rrc_tail = (rrc_tail + 1) % RRC_RING;
   endfunction
 
+  // queued behind the line's own words and ahead of every other line's
+  function automatic void report_next(int line, int sid, logic [7:0] ack_map, logic [7:0] nack_map, int intent);
+    int place;
+    int index;
+    int earlier;
+    if (!reports_on) return;
+    if (((rrc_tail + 1) % RRC_RING) == rrc_head) begin
+      fail("bench RRC queue overflow");
+      return;
+    end
+    place = rrc_head;
+    for (index = rrc_head; index != rrc_tail; index = (index + 1) % RRC_RING) begin
+      if (rrc_q_line[index] == line) place = (index + 1) % RRC_RING;
+    end
+    for (index = rrc_tail; index != place; index = earlier) begin
+      earlier = (index + RRC_RING - 1) % RRC_RING;
+      rrc_q_line[index]   = rrc_q_line[earlier];
+      rrc_q_data[index]   = rrc_q_data[earlier];
+      rrc_q_intent[index] = rrc_q_intent[earlier];
+      rrc_q_race[index]   = rrc_q_race[earlier];
+    end
+    rrc_q_line[place]   = line;
+    rrc_q_data[place]   = {8'(sid), ack_map, nack_map};
+    rrc_q_intent[place] = intent;
+    rrc_q_race[place]   = 0;
+    rrc_tail = (rrc_tail + 1) % RRC_RING;
+  endfunction
+
   function automatic logic [7:0] ack_history(int line, int sid);
     logic [7:0] map;
     map = 8'h01;
@@ -487,9 +519,23 @@ module rtx_tb;
     return map;
   endfunction
 
+  // The framer reuses a slot only after two more transmissions of its line,
+  // new or replayed, have ended since the slot's own last one (specification,
+  // section 5.4). DTUs follow each other without gaps, so the second of them
+  // ends at byte start + 3 x span. A NACK driven after the DTU's last
+  // transmission has reached the far end, and known to beat that byte, must
+  // therefore be served.
+  function automatic bit held_by_age(int line, int sid, longint position);
+    longint start;
+    start = sent_start[line][sid];
+    return record_valid[line][sid] && !ack_driven[line][sid] &&
+           position >= start + span[line] && position + REPLAY_REACH < start + 3 * span[line];
+  endfunction
+
   // a NACK takes effect at the far end when its word is driven
   function automatic void apply_nack(int line, int sid, int intent, bit race);
     longint position;
+    bit     by_age;
     position = rx_count[line];
     nacks_sent[line]++;
     if (race) race_sent++;
@@ -499,10 +545,12 @@ module rtx_tb;
     end
     nack_reach[line][sid] = position + REPLAY_REACH;
     nack_race[line][sid]  = race;
+    by_age = held_by_age(line, sid, position);
     if (intent == INTENT_AUTO && record_valid[line][sid] &&
-        position + SLOT_MARGIN < start_of[line][sid] + 3 * span[line]) begin
+        (position + SLOT_MARGIN < start_of[line][sid] + 3 * span[line] || by_age)) begin
       nack_state[line][sid] = NACK_MUST;
       nacks_must[line]++;
+      if (by_age && sent_replay[line][sid]) replays_nacked[line]++;
     end else begin
       nack_state[line][sid] = NACK_MAYBE;
     end
@@ -539,13 +587,15 @@ module rtx_tb;
     starts_replay[line]   = 0;
     ts_valid[line]        = 0;
     sched_valid[line]     = 0;
-    probe_again[line]     = 0;
     payload_error[line]   = 0;
     stream_dtus[line]     = 0;
     for (int s = 0; s < 256; s++) begin
       nack_state[line][s]   = NACK_NONE;
       record_valid[line][s] = 0;
       acked[line][s]        = 0;
+      sent_replay[line][s]  = 0;
+      ack_driven[line][s]   = 0;
+      nacked_again[line][s] = 0;
     end
   endfunction
 
@@ -613,6 +663,10 @@ module rtx_tb;
         end
       end
       start_of[line][sid]     = position;
+      sent_start[line][sid]   = position;
+      sent_replay[line][sid]  = 0;
+      ack_driven[line][sid]   = 0;
+      nacked_again[line][sid] = 0;
       record_valid[line][sid] = 0;
       acked[line][sid]        = 0;
       newest_sid[line]        = sid;
@@ -629,7 +683,9 @@ module rtx_tb;
           fail($sformatf("line %0d: DTU %0d replayed before the older NACKed DTU %0d", line, sid, s));
       end
       if (nack_state[line][sid] == NACK_MAYBE && nack_race[line][sid]) race_replayed++;
-      nack_state[line][sid] = NACK_NONE;
+      nack_state[line][sid]  = NACK_NONE;
+      sent_start[line][sid]  = position;
+      sent_replay[line][sid] = 1;
       starts_replay[line]++;
     end
 
@@ -858,13 +914,15 @@ module rtx_tb;
       return;
     end
     if (role[line] == ROLE_PROBE) begin
-      // burst of two NACKs, then one more NACK of the first replay
+      // Every DTU's first replay is NACKed again as it completes, ahead of
+      // other lines' words, so that the NACK must be served. The framer opens
+      // its next DTU as soon as a new one starts, often right after a replay,
+      // and must not take the replayed slot then.
       if (kind == KIND_NEW && dtus_new[line] >= 8 && (dtus_new[line] % 8) == 0) begin
         report(line, sid, 8'h00, 8'h03, INTENT_AUTO, 0);
-        probe_again[line] = 1;
-      end else if (kind == KIND_REPLAY && probe_again[line]) begin
-        report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
-        probe_again[line] = 0;
+      end else if (kind == KIND_REPLAY && !nacked_again[line][sid]) begin
+        report_next(line, sid, 8'h00, 8'h01, INTENT_AUTO);
+        nacked_again[line][sid] = 1;
       end
       return;
     end
@@ -1034,6 +1092,7 @@ module rtx_tb;
       line = rrc_q_line[rrc_head];
       word = rrc_q_data[rrc_head];
       for (int k = 0; k < 8; k++) begin
+        if (word[8 + k] && !word[k]) ack_driven[line][(int'(word[23:16]) - k) & 255] = 1;
         if (word[k]) apply_nack(line, (int'(word[23:16]) - k) & 255, rrc_q_intent[rrc_head], rrc_q_race[rrc_head]);
       end
       if (line == trace_line) $display("TRACE %0.3f ns line %0d: RRC SID %0d ACK %02x NACK %02x at byte %0d",
@@ -1270,6 +1329,7 @@ module rtx_tb;
       drop_hi_extra[l]   = 0;
       nacks_sent[l]      = 0;
       nacks_must[l]      = 0;
+      replays_nacked[l]  = 0;
       line_clear(l);
     end
     wait_il(cycles);
@@ -1802,6 +1862,8 @@ module rtx_tb;
       if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
       if (role_lines[l] && (role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
         fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
+      if (role_lines[l] && role[l] == ROLE_PROBE && replays_nacked[l] < 2)
+        fail($sformatf("line %0d: %0d NACKs of a replay just ended, fewer than 2", l, replays_nacked[l]));
       if (expiry_line[l] && (hold_step[l] != HOLD_DONE || hold_replays[l] != 1))
         fail($sformatf("line %0d: DTU %0d kept for a whole SID cycle, then NACKed, gave %0d replays (step %0d)",
                        l, hold_sid[l], hold_replays[l], hold_step[l]));
