@@ -78,6 +78,7 @@
       "+test=staggered",
       "+test=profiles",
       "+test=nack",
+      "+test=roles",
       "+test=rates",
       "+test=reset",
       "+test=presetn",

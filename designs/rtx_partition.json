@@ -67,6 +67,7 @@
       "+test=staggered +period_of=clk_port",
       "+test=profiles +period_of=clk_port",
       "+test=nack +period_of=clk_port",
+      "+test=roles +period_of=clk_port",
       "+test=rates +period_of=clk_port",
       "+test=reset +period_of=clk_port",
       "+test=presetn +period_of=clk_port",

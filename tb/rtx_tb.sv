@@ -59,6 +59,8 @@ module rtx_tb;
   localparam int ROLE_VALID = 2;
   localparam int ROLE_PROBE = 3;
 
+  localparam string ROLE_NAME [4] = '{"race", "late", "valid", "probe"};
+
   localparam int HOLD_WAIT   = 0;
   localparam int HOLD_KEPT   = 1;
   localparam int HOLD_NACKED = 2;
@@ -1679,11 +1681,11 @@ module rtx_tb;
   // Runs
   // ==========================================================================
 
-  function automatic void set_roles();
+  // partition p moves the roles by shift[2p+1:2p] local lines
+  function automatic void set_roles(logic [7:0] shift);
     int step;
-    // the roles rotate by one local line in every partition
     for (int l = 0; l < LINES; l++) begin
-      step    = ((l % 4) + (l / 4)) & 3;
+      step    = ((l % 4) + int'(shift[2 * (l / 4) +: 2])) & 3;
       case (step)
         0:       role[l] = ROLE_RACE;
         1:       role[l] = ROLE_PROBE;
@@ -1804,7 +1806,7 @@ module rtx_tb;
     logic [15:0] role_lines;
     for (int l = 0; l < LINES; l++) p[l] = make_profile(32, (2 * l) % 18, 1, 4, 1, 64);
     policy = POLICY_ROLES;
-    set_roles();
+    set_roles(8'b11_10_01_00);
 
     // Partitions 0 and 1 take the NACK roles. In partitions 2 and 3 every DTU
     // is acknowledged but one per line, which stays SENT until its SID is
@@ -1867,6 +1869,41 @@ module rtx_tb;
       if (expiry_line[l] && (hold_step[l] != HOLD_DONE || hold_replays[l] != 1))
         fail($sformatf("line %0d: DTU %0d kept for a whole SID cycle, then NACKed, gave %0d replays (step %0d)",
                        l, hold_sid[l], hold_replays[l], hold_step[l]));
+    end
+    if (race_replayed == 0 || race_dropped == 0)
+      fail("the NACK sweep did not reach both sides of the framer's slot reuse");
+  endtask
+
+  // NACK roles on all 16 lines
+  task automatic run_roles();
+    profile_t p [LINES];
+    for (int l = 0; l < LINES; l++) p[l] = make_profile(32, (2 * l) % 18, 1, 4, 1, 64);
+    policy = POLICY_ROLES;
+    // every role in every partition, and on other local lines than in nack
+    set_roles(8'b10_00_11_10);
+    lane_mode = LANE_OFF;
+    power_on(0);
+    setup_lines(p, 16'hFFFF);
+    warm_bytes = 4 * 32;
+    lane_mode  = LANE_ALL;
+    start_traffic(16'hFFFF);
+    wait_il(13000);
+    for (int l = 0; l < LINES; l++) begin
+      if (under_after_warm[l] != 0)
+        fail($sformatf("line %0d: %0d lane underflows with the source and lane at full rate", l, under_after_warm[l]));
+    end
+    drain(16'hFFFF, 6000);
+    check_counters(16'hFFFF);
+    summary(16'hFFFF);
+    $display("NACK race: %0d sent, %0d replayed, %0d dropped", race_sent, race_replayed, race_dropped);
+    for (int l = 0; l < LINES; l++) begin
+      $display("ROLES line %0d, %s: %0d new DTUs, %0d replays, %0d NACKs of held DTUs, %0d of them after a replay",
+               l, ROLE_NAME[role[l]], dtus_new[l], dtus_replay[l], nacks_must[l], replays_nacked[l]);
+      if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
+      if ((role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
+        fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
+      if (role[l] == ROLE_PROBE && replays_nacked[l] < 2)
+        fail($sformatf("line %0d: %0d NACKs of a replay just ended, fewer than 2", l, replays_nacked[l]));
     end
     if (race_replayed == 0 || race_dropped == 0)
       fail("the NACK sweep did not reach both sides of the framer's slot reuse");
@@ -2323,6 +2360,7 @@ module rtx_tb;
       "staggered": watchdog_ns = 300_000;
       "profiles":  watchdog_ns = 400_000;
       "nack":      watchdog_ns = 500_000;
+      "roles":     watchdog_ns = 300_000;
       "rates":     watchdog_ns = 300_000;
       "reset":     watchdog_ns = 400_000;
       "presetn":   watchdog_ns = 200_000;
@@ -2346,6 +2384,7 @@ module rtx_tb;
       "staggered": run_staggered();
       "profiles":  run_profiles();
       "nack":      run_nack();
+      "roles":     run_roles();
       "rates":     run_rates();
       "reset":     run_reset();
       "presetn":   run_presetn();
