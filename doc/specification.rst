@@ -1001,6 +1001,8 @@ Run                    Content
 ``+test=nack``         NACK as the framer reuses the slot, NACKs of DTUs not held,
                        NACK and ACK of one DTU in one word, two NACKs in one word,
                        prints ``FIGURE bypass_bytes_per_kcycle``
+``+test=roles``        the NACK roles of ``+test=nack`` on all 16 lines, a replayed
+                       DTU NACKed again as its replay ends and served
 ``+test=rates``        one line's burst with the others backlogged, one slow and
                        three fast lanes per partition, no underflow on the fast
                        lanes

@@ -98,16 +98,29 @@ classes it as new or replay at once. It then checks:
 1.5 Replay rule at the lanes
 ----------------------------
 
-A NACK that the far end sends while its DTU is certainly still held (the
-framer has not yet started the third new DTU after it, with a margin of 24
-bytes for staging) must be replayed. The far end notes the line's output
-position *t* when the RRC word is driven. From output byte *t* + 56 on, the
-next DTU boundary must carry that replay, or an older queued one. The margin
-covers 16 staged bytes, two lane cycles of capture and routing, and the
-16 clk_port cycles of replay latency at two bytes per cycle. This checks at
-the lanes that the replay starts at the first DTU boundary that the latency
-bound allows. A NACK that may meet a reused slot is accepted with either
-outcome, and is counted as dropped when a new DTU passes its boundary.
+The far end notes the line's output position *t* when an RRC word is driven.
+A NACK in it must be replayed when its DTU is certainly still held, which is
+the case when either of the following holds:
+
+- the framer has not yet started the third new DTU after it, with a margin
+  of 24 bytes for staging;
+- the DTU's last transmission, new or replayed, which started at byte *b*,
+  has reached the far end (*t* at least *b* + span), no ACK of the DTU has
+  been sent since, and *t* + 56 < *b* + 3 x span.
+
+The second case is the slot count of the specification (section 5.4). A
+line's DTUs follow each other without gaps, so the second transmission after
+the NACKed one ends at byte *b* + 3 x span, and the slot has not reached
+``HISTORY`` when the NACK arrives. It also covers a NACK that follows a
+replay, which the first case leaves open.
+
+From output byte *t* + 56 on, the next DTU boundary must carry that replay,
+or an older queued one. The margin covers 16 staged bytes, two lane cycles of
+capture and routing, and the 16 clk_port cycles of replay latency at two
+bytes per cycle. This checks at the lanes that the replay starts at the first
+DTU boundary that the latency bound allows. A NACK that may meet a reused
+slot is accepted with either outcome, and is counted as dropped when a new
+DTU passes its boundary.
 
 1.6 Counters
 ------------
@@ -219,16 +232,17 @@ Run              Purpose                                           Covers       
 ===============  ================================================  ==================  ========
 ``workload``     sustained rate, 16 lines in phase                 P1, P3              33,000
 ``staggered``    staggered starts on I = 35, D = 12                S3                  29,000
-``profiles``     16 mixed profiles, smallest and largest delays    P6, S1, S3          27,000
-``nack``         NACK against slot reuse, late and invalid NACKs   P2, S2              24,000
+``profiles``     16 mixed profiles, smallest and largest delays    P6, S1, S3          25,000
+``nack``         NACK against slot reuse, late and invalid NACKs   P2, S2              41,000
+``roles``        NACK roles on all 16 lines, NACKs after replays   P2, S2              18,000
 ``rates``        one line's burst, mixed lane rates                P4, P5              24,000
-``reset``        ``rst_n`` alone, scan exit, earliest strobes      P8, P9, S5          24,000
+``reset``        ``rst_n`` alone, scan exit, earliest strobes      P8, P9, S5          34,000
 ``presetn``      ``presetn`` alone in traffic and in access        P7, S4              11,000
 ``registers``    register map, reset values, error responses       none                12,000
 ===============  ================================================  ==================  ========
 
 The cycle counts include the power-on sequence and the counter reads. The
-eight runs take about 30 s together in RTL simulation with Verilator.
+nine runs take about 29 s together in RTL simulation with Verilator.
 The partition bench of section 1.9 has two runs, ``+test=reset`` with
 ``+seed=1`` and ``+seed=2``, of about 6,700 clk_port cycles each, which take
 well under a second together.
@@ -317,8 +331,11 @@ the expiry of a SID, as described after the roles.
   bytes before the sixth, *n*, ends (just under two later DTUs). Both NACKs
   are held under the margin of section 1.5 and must be replayed. Every
   eighth completed DTU is NACKed together with the DTU before it in one RRC
-  word, and the first of the two replays is NACKed again as it
-  completes, which the framer rule must survive.
+  word. The first replay of every NACKed DTU is NACKed again as it
+  completes, ahead of other lines' RRC words, so that the second case of
+  section 1.5 requires it to be served. The framer opens its next DTU as
+  soon as a new one starts, often right after such a replay, and must not
+  take the replayed slot then.
 - The late line sends no acknowledgment of its own and NACKs DTUs six and
   four to seven DTUs old (all four in one RRC word), and a SID 40 ahead. All
   must be dropped and counted. In addition, the second to fifth new DTU of
@@ -342,16 +359,48 @@ the expiry of a SID, as described after the roles.
   pause their lanes around the wrap, since their own DTU openings would
   otherwise release the expired slot and hide a missed release.
 
-Every line must deliver at least 20 new DTUs, and each valid and probe line
-at least three replays of held DTUs. Every lane requests a byte in every
-lane cycle and the source never runs dry, so after the first 128 bytes of a
-line no lane may underflow during the 15,000 measured cycles. Framer rule C
-always leaves a FREE or fully counted SENT slot when the framer needs one,
-replays included, so a stall of the framer shows here as underflows. Since every byte bypasses the banks, the run
-prints ``FIGURE bypass_bytes_per_kcycle``, measured over 15,000 cycles, for
+Every line must deliver at least 20 new DTUs, each valid and probe line at
+least three replays of held DTUs, and each probe line at least two NACKs of a
+replay that section 1.5 requires to be served. Every lane requests a byte in
+every lane cycle and the source never runs dry, so after the first 128 bytes
+of a line no lane may underflow during the 15,000 measured cycles. Framer
+rule C always leaves a FREE or fully counted SENT slot when the framer needs
+one, replays included, so a stall of the framer shows here as underflows.
+Since every byte bypasses the banks, the run prints
+``FIGURE bypass_bytes_per_kcycle``, measured over 15,000 cycles, for
 information.
 
-2.5 rates
+2.5 roles
+---------
+
+The run repeats the profiles of ``nack`` without the expiry lines, so that
+every line of every partition takes a role. Each partition holds all four
+roles, and partitions 0 and 1 hold them on other local lines than in
+``nack``, as listed below.
+
+==========  ===========  ===========  ===========  ===========
+Local line  Partition 0  Partition 1  Partition 2  Partition 3
+==========  ===========  ===========  ===========  ===========
+0           late         valid        race         late
+1           valid        race         probe        valid
+2           race         probe        late         race
+3           probe        late         valid        probe
+==========  ===========  ===========  ===========  ===========
+
+All lines are enabled together and run for 13,000 cycles with every lane
+request high and the source never dry, after which no line may have seen a
+lane underflow beyond its first 128 bytes. The lines are then drained. The
+requirements of ``nack`` on new DTUs, replays, probe NACKs after a replay and
+the two outcomes of the race sweep apply to every line.
+
+A slot that never leaves SENDING leaves its line three slots. On a valid line
+the DTUs left unacknowledged then keep the framer waiting, the next DTU is
+not ready when the one being sent ends, and the lane underflows. A slot whose
+count is not cleared by its own transmission counts as reusable right after
+a replay, so the framer takes it when the next new DTU starts, and the probe
+line's NACK of the replayed DTU is not served.
+
+2.6 rates
 ---------
 
 All lines use N = 120, Q = 2, I = 8, D = 9, L = 128, with R from 0 to 16
@@ -364,7 +413,7 @@ must not be accepted. After 600 payload bytes per line, no fast lane may see
 an underflow and every new DTU of a fast line must be full, which shows that
 its payload rate was held.
 
-2.6 reset
+2.7 reset
 ---------
 
 Lane requests stay high from time zero and through every reset. The run
@@ -392,7 +441,7 @@ number. Strobe figures name the ``lane_clk`` edge that drives the first
 strobe, ready figures the ``ptm_clk`` edge that drives the first high
 ``ptm_ready`` bit.
 
-2.7 presetn
+2.8 presetn
 -----------
 
 Lines 0 to 14 carry traffic on the reset profile, and line 15 is disabled so
@@ -404,7 +453,7 @@ value whole, must keep a value written afterwards (a cut write is never
 completed later), and ``LINE_ENABLE``, the configuration and the counters must
 be unaffected. ``apb_ready`` must stay low while ``presetn`` is low.
 
-2.8 registers
+2.9 registers
 -------------
 
 With the lanes idle the run reads every register after reset: ``ID``,
@@ -457,14 +506,10 @@ Mutant                     Change                       Reason
                                                         stated rules
 =========================  ===========================  =====================================
 
-The top's mutants check (26 of 30 and 17 of 20 caught) leaves the seven
-survivors below. In the first five the change is undone before anything
-reads it: the register is reloaded or cleared during or just after the
-reset, or the repeated access writes or reads the same value again. The
-last two sit in the slot logic of one partition instance and need a NACK
-role on that line, while the ``nack`` run gives the roles to partitions 0
-and 1 and the expiry test to partitions 2 and 3, with the probe role on two
-lines only.
+The top's mutants check (26 of 30 and 19 of 20 caught) leaves the five
+survivors below. In each the change is undone before anything reads it: the
+register is reloaded or cleared during or just after the reset, or the
+repeated access writes or reads the same value again.
 
 =============================================  ============================================
 Mutant                                         Why the bench does not see it
@@ -479,12 +524,15 @@ Mutant                                         Why the bench does not see it
                                                since the line enables are held at 0 there
 91, partition 2 store write valid held at 1    repeats the framer's last store write while
                                                the macro is free
-100, partition 3 slot never leaves SENDING     the slot is lost to later DTUs, and its NACK
-after its DTU ends                             is dropped; no NACK role runs on partition 3
-103, partition 1 line 2 slot age not cleared   the slot may be reused at once; line 2 of
-when its own DTU ends                          partition 1 acknowledges its DTUs (valid
-                                               role), so the framer takes FREE slots
 =============================================  ============================================
+
+Two slot-logic mutants survived while only partitions 0 and 1 held NACK
+roles and no NACK after a replay had to be served: 100, a slot of
+partition 3 line 1 that never leaves SENDING after its DTU ends, and 103, a
+slot count of partition 1 line 2 that its own transmission does not clear. The ``roles`` run
+(section 2.5) catches both, 100 by the underflows of valid line 13, and 103
+by a NACK of probe line 6 after a replay that is not served (second case of
+section 1.5).
 
 4 Own simulations and layout checks
 ===================================
