@@ -266,7 +266,9 @@ again, so each check is seen to fail on a bad rule.
      - Rule C. The replay's end clears the slot's count, so the slot is kept
        for two more transmissions.
      - ``make model-retransmit`` and ``make model-retransmit_oldest_sent``.
-       No bench run NACKs a replay as it ends.
+       ``+test=nack`` and ``+test=roles``, where every probe line NACKs each
+       first replay again as it ends, and the NACK must be served (Cistus-RTX
+       testbench and plan, section 1.5).
    * - M3
      - SID reused while still held. DTU 0 gets no report while later DTUs
        are acknowledged, and the framer assigns SID 0 again while DTU 0's slot

@@ -122,7 +122,7 @@ the corrected shift constraints of `348e073` (record 030).
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 029 | met |
 | Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it (run 027: 22 at two gates) | `make check-antenna-strict`, run 029 | met |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,228 / 37,729 logic cells | synthesis, commit `8a974f0` | met |
-| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 17 of 20; top 26 of 30 and 17 of 20 | sign-off's mutants check, run 027 (commit `44e28b3`) | met |
+| Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 18 of 20; top 26 of 30 and 19 of 20 | sign-off's mutants check, bench of commit `97bbafb` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
 | Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS in a release run, 30 passed (run 030's layout, equal to run 027's, commit `7648a85`); top: SIGNOFF PASS in a release run, 30 passed (run 029, commit `188b51c`), with the earlier shift constraints; with the corrected ones the slack check fails (run 030); signoff 1.6d | `signoff run --release` | not met for the top (open) |
 
