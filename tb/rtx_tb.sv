@@ -59,6 +59,8 @@ module rtx_tb;
   localparam int ROLE_VALID = 2;
   localparam int ROLE_PROBE = 3;
 
+  localparam string ROLE_NAME [4] = '{"race", "late", "valid", "probe"};
+
   localparam int HOLD_WAIT   = 0;
   localparam int HOLD_KEPT   = 1;
   localparam int HOLD_NACKED = 2;
@@ -406,10 +408,14 @@ module rtx_tb;
   int          record_len [LINES][256];
   int          record_ts [LINES][256];
   bit          acked [LINES][256];
+  longint      sent_start [LINES][256];
+  bit          sent_replay [LINES][256];
+  bit          ack_driven [LINES][256];
 
   longint      drops_expected [LINES];
   longint      nacks_sent [LINES];
   longint      nacks_must [LINES];
+  longint      replays_nacked [LINES];
   longint      race_replayed;
   longint      race_dropped;
   longint      race_sent;
@@ -431,7 +437,7 @@ module rtx_tb;
   longint      sched_pos [LINES];
   int          sched_sid [LINES];
   int          sched_intent [LINES];
-  bit          probe_again [LINES];
+  bit          nacked_again [LINES][256];
   int          race_step;
   longint      warm_bytes;
   bit          nack_current;
@@ -478,6 +484,34 @@ module rtx_tb;
     rrc_tail = (rrc_tail + 1) % RRC_RING;
   endfunction
 
+  // queued behind the line's own words and ahead of every other line's
+  function automatic void report_next(int line, int sid, logic [7:0] ack_map, logic [7:0] nack_map, int intent);
+    int place;
+    int index;
+    int earlier;
+    if (!reports_on) return;
+    if (((rrc_tail + 1) % RRC_RING) == rrc_head) begin
+      fail("bench RRC queue overflow");
+      return;
+    end
+    place = rrc_head;
+    for (index = rrc_head; index != rrc_tail; index = (index + 1) % RRC_RING) begin
+      if (rrc_q_line[index] == line) place = (index + 1) % RRC_RING;
+    end
+    for (index = rrc_tail; index != place; index = earlier) begin
+      earlier = (index + RRC_RING - 1) % RRC_RING;
+      rrc_q_line[index]   = rrc_q_line[earlier];
+      rrc_q_data[index]   = rrc_q_data[earlier];
+      rrc_q_intent[index] = rrc_q_intent[earlier];
+      rrc_q_race[index]   = rrc_q_race[earlier];
+    end
+    rrc_q_line[place]   = line;
+    rrc_q_data[place]   = {8'(sid), ack_map, nack_map};
+    rrc_q_intent[place] = intent;
+    rrc_q_race[place]   = 0;
+    rrc_tail = (rrc_tail + 1) % RRC_RING;
+  endfunction
+
   function automatic logic [7:0] ack_history(int line, int sid);
     logic [7:0] map;
     map = 8'h01;
@@ -487,9 +521,23 @@ module rtx_tb;
     return map;
   endfunction
 
+  // The framer reuses a slot only after two more transmissions of its line,
+  // new or replayed, have ended since the slot's own last one (specification,
+  // section 5.4). DTUs follow each other without gaps, so the second of them
+  // ends at byte start + 3 x span. A NACK driven after the DTU's last
+  // transmission has reached the far end, and known to beat that byte, must
+  // therefore be served.
+  function automatic bit held_by_age(int line, int sid, longint position);
+    longint start;
+    start = sent_start[line][sid];
+    return record_valid[line][sid] && !ack_driven[line][sid] &&
+           position >= start + span[line] && position + REPLAY_REACH < start + 3 * span[line];
+  endfunction
+
   // a NACK takes effect at the far end when its word is driven
   function automatic void apply_nack(int line, int sid, int intent, bit race);
     longint position;
+    bit     by_age;
     position = rx_count[line];
     nacks_sent[line]++;
     if (race) race_sent++;
@@ -499,10 +547,12 @@ module rtx_tb;
     end
     nack_reach[line][sid] = position + REPLAY_REACH;
     nack_race[line][sid]  = race;
+    by_age = held_by_age(line, sid, position);
     if (intent == INTENT_AUTO && record_valid[line][sid] &&
-        position + SLOT_MARGIN < start_of[line][sid] + 3 * span[line]) begin
+        (position + SLOT_MARGIN < start_of[line][sid] + 3 * span[line] || by_age)) begin
       nack_state[line][sid] = NACK_MUST;
       nacks_must[line]++;
+      if (by_age && sent_replay[line][sid]) replays_nacked[line]++;
     end else begin
       nack_state[line][sid] = NACK_MAYBE;
     end
@@ -539,13 +589,15 @@ module rtx_tb;
     starts_replay[line]   = 0;
     ts_valid[line]        = 0;
     sched_valid[line]     = 0;
-    probe_again[line]     = 0;
     payload_error[line]   = 0;
     stream_dtus[line]     = 0;
     for (int s = 0; s < 256; s++) begin
       nack_state[line][s]   = NACK_NONE;
       record_valid[line][s] = 0;
       acked[line][s]        = 0;
+      sent_replay[line][s]  = 0;
+      ack_driven[line][s]   = 0;
+      nacked_again[line][s] = 0;
     end
   endfunction
 
@@ -613,6 +665,10 @@ module rtx_tb;
         end
       end
       start_of[line][sid]     = position;
+      sent_start[line][sid]   = position;
+      sent_replay[line][sid]  = 0;
+      ack_driven[line][sid]   = 0;
+      nacked_again[line][sid] = 0;
       record_valid[line][sid] = 0;
       acked[line][sid]        = 0;
       newest_sid[line]        = sid;
@@ -629,7 +685,9 @@ module rtx_tb;
           fail($sformatf("line %0d: DTU %0d replayed before the older NACKed DTU %0d", line, sid, s));
       end
       if (nack_state[line][sid] == NACK_MAYBE && nack_race[line][sid]) race_replayed++;
-      nack_state[line][sid] = NACK_NONE;
+      nack_state[line][sid]  = NACK_NONE;
+      sent_start[line][sid]  = position;
+      sent_replay[line][sid] = 1;
       starts_replay[line]++;
     end
 
@@ -858,13 +916,15 @@ module rtx_tb;
       return;
     end
     if (role[line] == ROLE_PROBE) begin
-      // burst of two NACKs, then one more NACK of the first replay
+      // Every DTU's first replay is NACKed again as it completes, ahead of
+      // other lines' words, so that the NACK must be served. The framer opens
+      // its next DTU as soon as a new one starts, often right after a replay,
+      // and must not take the replayed slot then.
       if (kind == KIND_NEW && dtus_new[line] >= 8 && (dtus_new[line] % 8) == 0) begin
         report(line, sid, 8'h00, 8'h03, INTENT_AUTO, 0);
-        probe_again[line] = 1;
-      end else if (kind == KIND_REPLAY && probe_again[line]) begin
-        report(line, sid, 8'h00, 8'h01, INTENT_AUTO, 0);
-        probe_again[line] = 0;
+      end else if (kind == KIND_REPLAY && !nacked_again[line][sid]) begin
+        report_next(line, sid, 8'h00, 8'h01, INTENT_AUTO);
+        nacked_again[line][sid] = 1;
       end
       return;
     end
@@ -1034,6 +1094,7 @@ module rtx_tb;
       line = rrc_q_line[rrc_head];
       word = rrc_q_data[rrc_head];
       for (int k = 0; k < 8; k++) begin
+        if (word[8 + k] && !word[k]) ack_driven[line][(int'(word[23:16]) - k) & 255] = 1;
         if (word[k]) apply_nack(line, (int'(word[23:16]) - k) & 255, rrc_q_intent[rrc_head], rrc_q_race[rrc_head]);
       end
       if (line == trace_line) $display("TRACE %0.3f ns line %0d: RRC SID %0d ACK %02x NACK %02x at byte %0d",
@@ -1270,6 +1331,7 @@ module rtx_tb;
       drop_hi_extra[l]   = 0;
       nacks_sent[l]      = 0;
       nacks_must[l]      = 0;
+      replays_nacked[l]  = 0;
       line_clear(l);
     end
     wait_il(cycles);
@@ -1619,11 +1681,11 @@ module rtx_tb;
   // Runs
   // ==========================================================================
 
-  function automatic void set_roles();
+  // partition p moves the roles by shift[2p+1:2p] local lines
+  function automatic void set_roles(logic [7:0] shift);
     int step;
-    // the roles rotate by one local line in every partition
     for (int l = 0; l < LINES; l++) begin
-      step    = ((l % 4) + (l / 4)) & 3;
+      step    = ((l % 4) + int'(shift[2 * (l / 4) +: 2])) & 3;
       case (step)
         0:       role[l] = ROLE_RACE;
         1:       role[l] = ROLE_PROBE;
@@ -1744,7 +1806,7 @@ module rtx_tb;
     logic [15:0] role_lines;
     for (int l = 0; l < LINES; l++) p[l] = make_profile(32, (2 * l) % 18, 1, 4, 1, 64);
     policy = POLICY_ROLES;
-    set_roles();
+    set_roles(8'b11_10_01_00);
 
     // Partitions 0 and 1 take the NACK roles. In partitions 2 and 3 every DTU
     // is acknowledged but one per line, which stays SENT until its SID is
@@ -1802,9 +1864,46 @@ module rtx_tb;
       if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
       if (role_lines[l] && (role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
         fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
+      if (role_lines[l] && role[l] == ROLE_PROBE && replays_nacked[l] < 2)
+        fail($sformatf("line %0d: %0d NACKs of a replay just ended, fewer than 2", l, replays_nacked[l]));
       if (expiry_line[l] && (hold_step[l] != HOLD_DONE || hold_replays[l] != 1))
         fail($sformatf("line %0d: DTU %0d kept for a whole SID cycle, then NACKed, gave %0d replays (step %0d)",
                        l, hold_sid[l], hold_replays[l], hold_step[l]));
+    end
+    if (race_replayed == 0 || race_dropped == 0)
+      fail("the NACK sweep did not reach both sides of the framer's slot reuse");
+  endtask
+
+  // NACK roles on all 16 lines
+  task automatic run_roles();
+    profile_t p [LINES];
+    for (int l = 0; l < LINES; l++) p[l] = make_profile(32, (2 * l) % 18, 1, 4, 1, 64);
+    policy = POLICY_ROLES;
+    // every role in every partition, and on other local lines than in nack
+    set_roles(8'b10_00_11_10);
+    lane_mode = LANE_OFF;
+    power_on(0);
+    setup_lines(p, 16'hFFFF);
+    warm_bytes = 4 * 32;
+    lane_mode  = LANE_ALL;
+    start_traffic(16'hFFFF);
+    wait_il(13000);
+    for (int l = 0; l < LINES; l++) begin
+      if (under_after_warm[l] != 0)
+        fail($sformatf("line %0d: %0d lane underflows with the source and lane at full rate", l, under_after_warm[l]));
+    end
+    drain(16'hFFFF, 6000);
+    check_counters(16'hFFFF);
+    summary(16'hFFFF);
+    $display("NACK race: %0d sent, %0d replayed, %0d dropped", race_sent, race_replayed, race_dropped);
+    for (int l = 0; l < LINES; l++) begin
+      $display("ROLES line %0d, %s: %0d new DTUs, %0d replays, %0d NACKs of held DTUs, %0d of them after a replay",
+               l, ROLE_NAME[role[l]], dtus_new[l], dtus_replay[l], nacks_must[l], replays_nacked[l]);
+      if (dtus_new[l] < 20) fail($sformatf("line %0d: only %0d new DTUs received", l, dtus_new[l]));
+      if ((role[l] == ROLE_VALID || role[l] == ROLE_PROBE) && (nacks_must[l] < 3 || dtus_replay[l] < 3))
+        fail($sformatf("line %0d: %0d NACKs of held DTUs and %0d replays", l, nacks_must[l], dtus_replay[l]));
+      if (role[l] == ROLE_PROBE && replays_nacked[l] < 2)
+        fail($sformatf("line %0d: %0d NACKs of a replay just ended, fewer than 2", l, replays_nacked[l]));
     end
     if (race_replayed == 0 || race_dropped == 0)
       fail("the NACK sweep did not reach both sides of the framer's slot reuse");
@@ -2261,6 +2360,7 @@ module rtx_tb;
       "staggered": watchdog_ns = 300_000;
       "profiles":  watchdog_ns = 400_000;
       "nack":      watchdog_ns = 500_000;
+      "roles":     watchdog_ns = 300_000;
       "rates":     watchdog_ns = 300_000;
       "reset":     watchdog_ns = 400_000;
       "presetn":   watchdog_ns = 200_000;
@@ -2284,6 +2384,7 @@ module rtx_tb;
       "staggered": run_staggered();
       "profiles":  run_profiles();
       "nack":      run_nack();
+      "roles":     run_roles();
       "rates":     run_rates();
       "reset":     run_reset();
       "presetn":   run_presetn();
