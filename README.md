@@ -117,7 +117,7 @@ the corrected shift constraints of `348e073` (record 030).
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 029 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 029) | met |
 | Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 027); top +0.031 ns (func, slow); flat across both levels +0.031 ns (func slow), +3.304 (func fast); scan shift +21.354 / +25.782 with the earlier constraints, which left the registers behind the divider gates untimed (run 030) | sign-off slack check, `make check-flat-timing`, run 029 | met in the functional mode; scan shift to be shown on the rebuilt top |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027); top +0.045 ns (fast) and flat +0.032 ns (func fast) in the functional mode (run 029); scan shift at the fast corner with the corrected constraints -0.066 ns, 6 endpoints (run 030's final layout, equal to run 029's) | sign-off slack check, runs 029 and 030 | not met in scan shift (open) |
+| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027); top +0.045 ns (fast) and flat +0.032 ns (func fast) in the functional mode (run 029); scan shift at the fast corner with the corrected constraints -0.066 ns, 6 endpoints (run 030's final layout, equal to run 029's) ; run 031's hold-fix database with the corrected constraints: +0.037 ns worst in both modes, setup +0.00186 ns | sign-off slack check, runs 029 to 031 | met on run 031's hold-fix database; its final layout is still to be judged (open) |
 | Insertion delay to any sink | 6.0 ns | 5.486 ns (slow), 2.454 ns (fast) | `make check-clock-tree`, final layouts, run 029 | met |
 | Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.259, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 029 | met |
 | Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 029 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
