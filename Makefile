@@ -98,7 +98,7 @@ $(P)/eco/rtx_partition.odb: $(P)/eco/inputs.sha | $(P)/route/rtx_partition.odb
 	$(call run_openroad,flow/rtx_partition/eco.tcl,$(P)/eco_func,MODE=func)
 	$(call run_openroad,flow/rtx_partition/eco.tcl,$(@D),MODE=shift)
 
-$(eval $(call openroad_stage,rtx_partition,final,eco,$(P)/eco/rtx_partition.odb,$(PARTITION_SDC) flow/lib/final.tcl))
+$(eval $(call openroad_stage,rtx_partition,final,eco,$(P)/eco/rtx_partition.odb,$(PARTITION_SDC) flow/lib/final.tcl flow/lib/antenna.tcl))
 
 rtx_partition-synth:     $(P)/synth/rtx_partition.v
 rtx_partition-floorplan: $(P)/floorplan/rtx_partition.odb
@@ -228,7 +228,7 @@ $(T)/hold_fix/rtx_top.odb: $(T)/hold_fix/inputs.sha | $(T)/trim/rtx_top.odb $(P)
 
 # Fill and stream, after antenna rounds and a setup pass on the extraction
 # that time the partition by its routed views (flow/rtx_top/final.tcl)
-$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/final.tcl flow/rtx_top/eco_nets.tcl flow/rtx_top/antenna.tcl $(P)/views/inputs.sha))
+$(eval $(call openroad_stage,rtx_top,final,hold_fix,$(T)/hold_fix/rtx_top.odb $(P)/views/rtx_partition_slow.lib,$(CONSTRAINTS) flow/lib/final.tcl flow/rtx_top/eco_nets.tcl flow/lib/antenna.tcl $(P)/views/inputs.sha))
 
 rtx_top-synth:     $(T)/synth/rtx_top.v
 rtx_top-floorplan: $(T)/floorplan/rtx_top.odb

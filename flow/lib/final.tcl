@@ -7,14 +7,14 @@
 # ----------------------------------------------------------------------------
 # Each round puts diodes on the nets that still break the rule and routes
 # them again.
-proc repair_routed_antennas { rounds } {
+proc repair_routed_antennas { rounds {tag round} } {
   set dir [stage_dir final]
   for { set round 1 } { $round <= $rounds } { incr round } {
-    if { [check_antennas -report_file $dir/antenna_round$round.rpt] == 0 } {
+    if { [check_antennas -report_file $dir/antenna_$tag$round.rpt] == 0 } {
       return
     }
     repair_antennas $::antenna_cell -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $dir/drc_round$round.rpt -verbose 1
+    detailed_route -output_drc $dir/drc_$tag$round.rpt -verbose 1
   }
   if { [check_antennas -report_file $dir/antenna_left.rpt] != 0 } {
     puts "antenna violations remain after $rounds rounds, see $dir/antenna_left.rpt"

@@ -10,7 +10,7 @@ source [file join $flow_root lib final.tcl]
 set extra_libs [list [file join $partition_views rtx_partition_$corner.lib]]
 set level_setup [file normalize [file join [file dirname [info script]] setup.tcl]]
 source [file join $flow_root rtx_top eco_nets.tcl]
-source [file join $flow_root rtx_top antenna.tcl]
+source [file join $flow_root lib antenna.tcl]
 open_stage hold_fix
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -133,14 +133,13 @@ proc top_antenna_rounds { rounds {tag round} } {
   }
 }
 # The banks' inputs get the SRAM share check of the partition's final
-# stage. It does not reach nets across a partition's edge, where the two
-# markers of run 020's strict deck stand (x 2891.2 y 2190.4 and x 2915.9
-# y 2039.0 um, from Metal4 up): the partition's abstract gives its pins no
-# gate area, diffusion or internal metal, so check_antennas has nothing
-# to add up on the partition's side.
+# stage. Neither check reaches the gates behind a partition's input pins:
+# the partition's abstract gives its pins no gate area, diffusion or
+# internal metal. The partition's final stage puts a diode behind each of
+# its input ports instead (add_input_port_diodes in flow/lib/antenna.tcl).
 repair_macro_inputs
 top_antenna_rounds 5
-# Nets within 10% of the cumulative rule get a diode (flow/rtx_top/antenna.tcl)
+# Gates within 10% of a cumulative rule get a diode (flow/lib/antenna.tcl)
 # before the setup pass, so that it sizes for the diodes' load, and the
 # kit's rule is checked again on what was routed.
 if { [repair_antennas_near_rule $strict_antenna_scale near] > 0 } {
@@ -387,14 +386,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 final_setup_fix $setup_fix_margin 2
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# Nets that the setup pass routed again and that came within 10% of the
-# rule get their diode here, and what is left is reported.
+# Gates that the setup pass routed again, or whose first diode joined their
+# wire above the layer where they come within 10% of a rule, get a diode
+# here, and what is left is reported.
 if { [repair_antennas_near_rule $strict_antenna_scale near_after_setup] > 0 } {
   top_antenna_rounds 2 near_after_setup_round
 }
-set near_left [nets_without_diode \
-  [antenna_nets_near_rule [file join [stage_dir final] antenna_near_left.rpt] $strict_antenna_scale]]
-puts "antenna: [llength $near_left] nets without a diode at or over [expr {100 * $strict_antenna_scale}]% of the rule: $near_left"
+report_antennas_near_rule $strict_antenna_scale near_left
 report_macro_inputs
 
 # Filler cells, the largest first. With sg13g2_fill_1 and sg13g2_fill_2
