@@ -6,13 +6,13 @@ rtx_partition,bench_staggered_bytes_per_kcycle,3445
 rtx_partition,cell_area_um2,541112
 rtx_partition,core_area_um2,2.94159e+06
 rtx_partition,die_area_um2,2.99412e+06
-rtx_partition,excepted_endpoints,6
+rtx_partition,excepted_endpoints,8
 rtx_partition,exceptions,6
-rtx_partition,hold_slack_ns,0.036969
+rtx_partition,hold_slack_ns,0.037654
 rtx_partition,max_delays_ns,8.69
 rtx_partition,period_ns,17.39
 rtx_partition,power_mw,14.8187
-rtx_partition,setup_slack_ns,3.93226
+rtx_partition,setup_slack_ns,3.89814
 rtx_partition,synth_cells,22228
 rtx_partition,timed_endpoints,21797
 rtx_partition,wire_length_um,1.60895e+06
