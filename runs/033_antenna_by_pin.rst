@@ -1,0 +1,94 @@
+Run 033: antenna repair by gate pin, from an empty build folder
+================================================================
+
+``make -j3 signoff`` at ``860959f`` from a clean checkout ended ``10
+passed, 1 failed``: the kit's antenna deck without its diode credit
+(``make check-antenna-strict``) found 8 markers on the top's GDS, and every
+other step passed. Commit ``fc29c63`` changes the antenna repair of both
+final stages (``flow/lib/antenna.tcl``):
+
+- the near-rule pass finds gate pins, not nets: one ``check_antennas`` run
+  with every metal layer's cumulative rule at 90% of 200 and every via
+  layer from Via1 to TopVia2 given a cumulative rule of 90% of the deck's
+  20 (Ant.d; the technology LEF gives the vias only a partial ratio, so
+  without this ``check_antennas`` judges no via sum), the rules put back
+  and read back at once. A pin is near the rule where one of its
+  cumulative ratios is marked VIOLATED against the scaled rule itself, so
+  that no diffusion has joined its wire at that layer (with a diffusion
+  joined, the checker compares against the diffusion rule instead, of
+  3,200 and more). Each such pin gets a diode beside its own instance,
+  whether or not its net holds a diode elsewhere, up to two a pin, and the
+  kit's rule is checked again after each pass;
+- the partition's final stage runs that pass twice and reports what is
+  left (``antenna_near_left.txt``);
+- the partition's final stage puts a diode behind each signal and clock
+  input port, in the core row nearest the pin, since the top's check sees
+  no gate behind a partition input pin.
+
+Run 033 is ``make -j3 signoff`` from an empty build folder (``THREADS=8``)
+with the layout stages of ``fc29c63``, started at 10:32.
+
+The checks before the run
+-------------------------
+
+A scratch session on the partition's routed database (before its ECO
+stage) with the new file, ahead of the make's final stage:
+
+- with the rules at 100% the near-rule reading listed 5 pins (3 on
+  Metal4, 2 on Metal2), the same 5 nets as the plain ``check_antennas``;
+  at 90% it listed 15 pins (11 Metal4, 2 Metal3, 2 Metal2);
+- the via layers were judged: every Via1 to TopVia2 line of the report
+  reads a required cumulative ratio of 18.00, and the cumulative via ratios
+  seen were under 1 (0.16 a via on a flip-flop's data pin), so no pin came
+  near the via rule;
+- the rules read back at their values (200 for the metals, 0 for the vias)
+  after each reading, and the plain check counted 5 nets before and after.
+
+The partition
+-------------
+
+The final stage (``build/rtx_partition/final``, 1,571 s, run 032: 9.6
+minutes)::
+
+   input ports given a diode               183 (every input, clk_port, rst_port_n and scan pins included)
+   macro inputs from 180 up                0
+   kit's rule, rounds 1 to 3               9, 1, 1 nets; then 0
+   near rule, first pass                   10 pins on 9 nets, 10 diodes (8 Metal4, 2 Metal3)
+   kit's rule after it                     1 net, then 0
+   near rule, second pass                  0 pins
+   left at 90%                             0 pins
+   final check_antennas                    0 nets
+
+The kit's antenna deck without its diode credit on the partition's own GDS
+(``flow/check/antenna_strict.py`` run by hand on
+``build/rtx_partition/final/rtx_partition.gds``)::
+
+   markers by rule
+     all                           0
+   RESULT PASS antenna_strict
+
+The make's sign-off run of the partition (900 s) passed every check but
+the record: ``excepted_endpoints`` read 8 against the recorded 6. The
+diode behind ``rst_port_n`` is a load pin without fanout, so it ends a
+path from that port, one more endpoint for the ``set_max_delay`` and the
+``set_false_path -hold`` from it: a scratch OpenSTA session on the final
+database lists ``u_reset_sync.stage1``, ``u_reset_sync.stage2``,
+``_34879_/A1`` and ``antenna_port_177/A`` as the ends of the paths from
+``rst_port_n``. ``signoff run --only exceptions,slack --record`` renewed
+the record (commit ``aac0e4d``)::
+
+   PASS  slack        42 of 42 items passed
+   PASS  exceptions   3 of 3 items passed
+   figures: period_ns=17.39 setup_slack_ns=3.8981 hold_slack_ns=0.037654 exceptions=6 excepted_endpoints=8 max_delays_ns=8.69
+
+(run 032: setup +3.9323 ns, hold +0.036969 ns). The stage's own report on
+its extraction at the slow corner: setup +3.898 ns, hold +0.104 ns.
+
+Layout: ``runs/033_partition_final.png``.
+
+The top
+-------
+
+Stage times so far (``build/stage_times.txt``): top placement 586 s,
+clock tree 491 s, skew 156 s, hold sessions 28 to 42 s each, routing 1,725
+s, ECO functional slow 955 s and fast 565 s.
