@@ -482,8 +482,10 @@ clock tree skew, 0.6 ns               run 029: met at both corners (clk_il sprea
 divided clock phase on gates          run 029: passed on the final netlists with SDF from the sign-off
                                       SPEF at the slow and fast corners (11 rst_n releases, 4 presetn
                                       alone, 4 scan exits, every divided clock edge in phase)
-antennas, kit deck without diode      run 029: 0 markers on the top's GDS (run 027: 22); the sign-off
-credit                                antenna check passes
+antennas, kit deck without diode      open: 8 markers on the top's GDS with the flow of ``860959f``
+credit                                (run 029: 0, run 027: 22); run 033 with the repair of ``fc29c63``:
+                                      0 markers on the partition's own GDS, the top's not yet run; the
+                                      sign-off antenna check passes
 DRC                                   the kit's main, front-end and well rules pass; its extra rules
                                       are left out for a design over 10,000 cells, and density is not
                                       checked

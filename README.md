@@ -22,111 +22,36 @@ the routed partition in `runs/010_partition_final.png`.*
 
 ## Status
 
-**Not signed off.** Commit `1bbe8d8` changed the partition's RTL: a line
-whose RRC words arrive at every lane_clk edge kept its DTUs from opening
-and stopped sending, and now keeps framing at the other lines' rate (bench
-runs `flood` of both levels, record 032). Every layout, sign-off and
-own-check figure below that names runs 020 to 031 comes from the RTL
-before that change; the bench figures are those of the current RTL. Run
-032 (`runs/032_rrc_flood_rebuild.rst`) is `make -j3 signoff` from an empty
-build folder with the new RTL. Its first start stopped in the top's clock
-stage on a global-router fault (GRT-0229) that the clock trees'
-non-default rules set off; the trees are now built without them (commit
-`7b67d42`). The partition's layout of run 032 passes every check of the
-sign-off command (its record renewed, commit `f36c22c`) and its release
-run. The top's final stage was still running when the session landed, so
-the top's final layout, its sign-off run and the checks that read it have
-not run on the new RTL. On the top's hold-fix database the sign-off
-command's timing checks miss setup by 0.037 ns at one endpoint (functional
-mode, slow corner) and pass hold (+0.046 ns); the final stage's setup pass
-works on that endpoint.
+**Not signed off.** At commit `860959f`, `make -j3 signoff` from a clean
+checkout ended `10 passed, 1 failed`: the kit's antenna deck without its
+diode credit (`make check-antenna-strict`) found 8 markers on the top's
+GDS, and every other step passed. Commit `fc29c63` changes the antenna
+repair of both final stages (`flow/lib/antenna.tcl`): each gate pin within
+10% of a metal layer's cumulative rule, or of the deck's cumulative via
+rule, with no diffusion on its wire at that layer gets a diode beside its
+own instance; the partition's final stage does this too, and puts a diode
+behind each of its 183 input ports, since the top's check sees no gate
+behind a partition pin. Run 033 (`runs/033_antenna_by_pin.rst`) is `make
+-j3 signoff` from an empty build folder with that flow:
 
-Run 030 (`runs/030_rebuild_shift_gates.rst`) found
-that the top's scan shift constraints left every register behind the five
-divider gates untimed: the timer took the gated clocks as the constant 0
-there (2,799 endpoints without a check on the routed top). With the
-corrected constraints (commit `348e073`) the final layout of runs 029 and
-030 misses shift-mode hold at the fast corner by 0.066 ns at 6 endpoints
-(tester inputs into clk_sym-region registers).
+- partition: 0 pins left within 10% of a rule, 0 strict-deck markers on
+  its own GDS, and its sign-off run passed every check but the record of
+  excepted endpoints (8 against 6: the diode behind `rst_port_n` ends one
+  more path from that port), which was renewed (commit `aac0e4d`; setup
+  +3.8981 ns, hold +0.037654 ns);
+- top: still in its layout stages when this README was written (see the
+  record for the stage it reached). Its strict deck, its sign-off run and
+  every check on its final layout are still to run with the new repair.
 
-Run 031 (`runs/031_rebuild_corrected_shift.rst`) is `make -j3 signoff`
-from an empty build folder at `56e3047`, the first top layout with the
-corrected constraints. The flow now sees the shift-mode paths: its hold
-stage repairs 1,613 shift-mode endpoints instead of 1,337, and its
-shift-mode ECO pass at the fast corner takes hold from -0.050 to +0.012 ns.
-On its hold-fix database, the last before the final stage, the sign-off
-command's timing checks pass in both modes at every corner (`signoff run
---only slack,constrained,clocks,sdc,exceptions -D
-top_final=build/rtx_top/hold_fix`: setup +0.00186 ns, hold +0.037 ns,
-46,411 timed endpoints), so the pending row `rtx_top:slack` was removed.
-The session had to land while the top's final stage ran, so the make was
-stopped there; the top's final layout, its sign-off run and the checks
-behind it are still to run (`make signoff` goes on from the final stage,
-since every earlier stage's inputs are unchanged). The partition's
-sign-off run in the make, its release run and its hand-off model check
-passed at `56e3047`.
+The table's figures come from the runs named in each row (`runs/runs.csv`,
+one record per run in `runs/`). Runs 020 to 031 were built from the RTL
+before commit `1bbe8d8` (a line flooded with RRC words stopped framing;
+record 032); runs 032 and 033 from the current RTL. The last top layout
+with a figure on record for every check is run 029's (commit `188b51c`, flow equal to
+`9a56471`): `signoff run --release` passed there with the earlier scan
+shift constraints, which left the registers behind the divider gates
+untimed (record 030).
 
-Run 029 (`runs/029_top_antenna.rst`) reran the top's final stage from run
-027's hold-fix database with a new antenna repair: every net within 10% of
-the cumulative rule that has no diode gets one (43 nets), because
-OpenROAD's antenna check leaves out the gate pin's Metal1 share that the
-kit's deck counts (record 027). On its layout, at commit `188b51c` (the
-flow equal to the main line's `9a56471`):
-- `signoff run --release` on the top: `SIGNOFF PASS rtx_top: 30 passed`
-  (setup +0.031 ns, slow, functional; hold +0.045 ns, fast; `lock` not
-  applicable in that checkout, and passing from the main one). The
-  partition's release run on its run-027 layout: `SIGNOFF PASS
-  rtx_partition: 30 passed` (commit `afcde5e`); the top's release run on
-  run 027's layout passed too (commit `8da7440`).
-- The strict antenna deck without diode credit: 0 markers (run 027: 22).
-- Flat timing across both levels in both modes at both corners (worst
-  setup +0.031 ns, worst hold +0.032 ns; in scan shift without the
-  registers behind the divider gates, run 030), the clock tree at both corners
-  (clk_il spread 0.493 ns slow against 0.6, latest sink 5.486 ns against
-  6.0), utilization and channels, the IR drop of both levels added
-  (0.098%), scan shift on the final netlists, and the divided-clock phase
-  simulation of the final netlists with SDF at the slow and fast corners.
-- Hand-off views of both levels (`make -j3 handoff`) pass the pin check
-  and the model check at every corner and mode (the top's model at most
-  0.021 ns optimistic).
-
-What changed since run 020, the last top layout that passed the sign-off
-command (on its old clock tree, commit `8326cad`):
-- A new clock distribution (run 022, `runs/022_top_clock_tree.rst`, the
-  specification's section 10 and its review in `doc/design_review.rst`
-  section 5): one clk_port gate per partition region in the RTL, a trunk and
-  an H-shaped tree of equal branches to one tap under each partition's clock
-  pin, chains to 700 um bins of loads, every group of sinks brought to one
-  latency with pads on global-routing estimates (`flow/lib/balance.tcl`), and
-  a skew stage at the fast corner. The partition's own tree got the same
-  chains: its sinks now lie 0.19 ns apart at the slow corner instead of 0.39.
-- Sign-off reads the kit's own standard-cell Liberty (revision 0.1.4) at
-  every corner, as the flow and the flat checks do. The command's default,
-  the flow platform's copy (0.1.3), gives every input pin a capacitance range
-  of one value and timed run 020's top 0.112 ns better than the kit's file
-  (`runs/021_flat_timing_gap.rst`). With the kit's file, the sign-off slack
-  and the flat check agree to the last digit (run 027: +0.028 ns both).
-- The flow repairs shift-mode hold and removal in sessions of their own
-  (the top's hold, ECO and fast-corner hold stages, the partition's ECO
-  stage). The top's ECO stage no longer loads two corners at once (a
-  two-corner session mixes the divided clocks' latencies; record 025).
-- The top's clock groups are balanced again on the routed extraction in
-  the ECO stage (record 025).
-- The top's final stage has a setup pass after its antenna rounds, on a
-  child session's extraction: on run 027 one round took -0.076 to +0.028 ns
-  (30 driver stages changed, 147 nets routed again).
-- The partition's final stage reads its SPEF back, and checks each SRAM
-  input with the SRAM's own antenna share (the strict deck finds nothing
-  in the partition's cell on run 027's GDS).
-- The outline joined the locked limits as a die-area goal; both levels'
-  `lock` and `goals` checks pass.
-
-The figures in the table come from the runs named in each row (`runs/runs.csv`,
-one record per run in `runs/`). Run 029's figures come from its release
-sign-off run and own checks on the top's final layout of commit `188b51c`
-(record 029); run 027's from the partition's final layout of commit
-`44e28b3`'s flow (record 027); run 030's from the rebuild at `7648a85` and
-the corrected shift constraints of `348e073` (record 030).
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -144,7 +69,7 @@ the corrected shift constraints of `348e073` (record 030).
 | Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 029 | met |
 | Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 029 | met |
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 029 | met |
-| Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it (run 027: 22 at two gates) | `make check-antenna-strict`, run 029 | met |
+| Antennas, strict deck without diode credit | none | top's GDS with the partition's cell in it: 8 markers with the flow of `860959f` (run 029: 0; run 027: 22 at two gates); run 033, flow of `fc29c63`: 0 markers on the partition's own GDS, the top's still to run | `make check-antenna-strict`; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | not met at `860959f` (open) |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,334 / 37,729 logic cells | synthesis, run 032 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 18 of 20 (run 032's sign-off run); top 27 of 30 and 19 of 20 (`--only lock,design,bench,coverage,mutants` on the bench of the commit that holds this README) | sign-off's mutants check, RTL of `1bbe8d8` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
@@ -152,7 +77,7 @@ the corrected shift constraints of `348e073` (record 030).
 
 ## What is closed and what is open
 
-The layout figures here are those of runs 027 to 032 (records in
+The layout figures here are those of runs 027 to 033 (records in
 `runs/`), runs 027 to 031 on the RTL before `1bbe8d8`; the docs and
 records stand at the commit that holds this README, and the top's final
 layout of run 029 was built at `188b51c`, whose flow is the main line's
@@ -170,30 +95,38 @@ both levels, and on the final layouts (run 029's top, run 027's
 partition): the clock tree's skew and insertion targets at both corners,
 flat timing across both levels in the functional mode at both corners (with the
 closure tables in `doc/closure.rst`, made from run 029's reports),
-utilization and channels, IR drop, the strict antenna deck, the scan shift
+utilization and channels, IR drop, the scan shift
 and divided-clock phase simulations of the final netlists, and the
 hand-off views with their pin and model checks (their scan shift models
 and constraints carry the gap of run 030). `signoff/pending` is empty.
 
 Open (each is written down here with its reason):
-- The top with the RTL of `1bbe8d8` (run 032): its final stage was
-  running at landing. On its hold-fix database the sign-off timing checks
-  miss setup by 0.037 ns at one of 20,425 endpoints (functional mode, slow
-  corner; hold +0.046 ns), which the final stage's setup pass has to take
-  back. Its sign-off and release runs, the own checks on its final layout,
-  `make handoff` for the top and the closure tables follow.
+- The strict antenna deck on the top's GDS: 8 markers with the flow of
+  `860959f` (its `make -j3 signoff` from a clean checkout, where every
+  other step passed). Where they stood was not recorded on this machine.
+  The repair of `fc29c63` (run 033) covers the holes found in the old one:
+  a diode beside the first pin listed rather than the gate near the rule,
+  nets left out once they held a diode anywhere, no via sum judged, no
+  near-rule pass in the partition, and no diode behind the partition's
+  input pins. The top's strict deck has not yet run on it.
+- The top with the RTL of `1bbe8d8`: no figures of its final layout are on
+  record here (run 032's session landed in its final stage, run 033's top
+  was still being built). On run 032's hold-fix database the sign-off
+  timing checks missed setup by 0.037 ns at one of 20,425 endpoints
+  (functional mode, slow corner; hold +0.046 ns), before the final
+  stage's setup pass. Its release run, `make handoff` for the top and the
+  closure tables follow.
   The sign-off passes of runs 020 to 029, the shift-mode rows of the
   closure tables (`doc/closure.rst`, run 029) and the shift-mode hand-off
   views of runs 028 and 029 were made with the earlier shift constraints,
   which did not time the registers behind the divider gates (run 030).
-- `make signoff` from an empty build folder at one commit has not run to
-  its end, so release 1.0 is not declared. Run 032 is the first with the
-  clock trees built without non-default rules: the top's routing took 25
-  minutes (run 031: 97), and its layout from placement to the end of the
-  hold stages about 2 hours 40 minutes (run 030: 3 hours 54 minutes), on a
-  machine shared with bench, mutant and sign-off runs of up to 4 threads
-  (record 032). Whether the whole run fits in six hours is shown once it
-  runs through at one commit.
+- `make signoff` from an empty build folder at one commit ran to its end
+  at `860959f` with the antenna failure above, so release 1.0 is not
+  declared. The top's routing takes about 25 to 30 minutes (runs 032 and
+  033), its layout from placement to the end of the hold stages about 2
+  hours 40 minutes (run 032), and the strict deck on the top's GDS 3,183 s
+  in the make at `860959f`; the partition's final stage with the new antenna passes took
+  26 minutes in run 033 (run 032: 10).
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -210,9 +143,11 @@ Open (each is written down here with its reason):
   lines of runs 028 and 029 read 0.0 because the timer held the clocks
   (run 030); the output now stops where the master clock does not reach
   the port.
-- The near-rule antenna repair places one diode a net by a 90% criterion;
-  it is judged by run 029's strict deck alone (0 markers), not by a per-net
-  margin figure.
+- The near-rule antenna repair stands in for the strict deck inside the
+  flow: it reads OpenROAD's `check_antennas`, which leaves out the gate
+  pin's own Metal1 shape that the deck adds (under 5 against 200 in the
+  kit's cells), so it works at 90% of each rule. Only the strict deck
+  itself judges the result.
 - Mutant survivors: partition 91 (equivalent) and 106 (an outcome that
   the interface leaves free), top 6, 7, 12 and 91 (undone before
   anything reads them), each with its reason in `doc/verification.rst`
@@ -228,15 +163,15 @@ Open (each is written down here with its reason):
 
 Release 1.0 is not declared. Its terms are one `make signoff` from an
 empty build folder and `make handoff`, both at one commit, and CI passing
-from a fresh clone with an empty HOME. Run 032 started `make -j3 signoff`
-from an empty build folder with the RTL of `1bbe8d8` and the clock stage of
-`7b67d42`. The partition's release run on its layout passed at `8bc08cb`
-(`SIGNOFF PASS rtx_partition: 30 passed`), and its hand-off views
-(`make -j3 handoff-partition`) passed the model check at every corner and
-mode. No later commit changes an input of a layout stage, so `make
-signoff` at the newest commit goes on from the top's final stage. Open for
-the release: the top's final stage and every step after it, `make handoff`
-for the top, and CI at the release commit.
+from a fresh clone with an empty HOME. `make -j3 signoff` at `860959f`
+ended with the strict antenna deck failing (8 markers on the top's GDS).
+Run 033 is `make -j3 signoff` from an empty build folder with the antenna
+repair of `fc29c63`; the partition's layout changed with it (input-port
+and near-rule diodes), so the partition's release run and hand-off views
+of run 032 no longer stand for the current flow. Open for the release: a
+`make signoff` that passes every step at one commit, the release runs of
+both levels on its layouts, `make handoff`, and CI at the release
+commit.
 
 ## RTL freeze
 
