@@ -89,6 +89,36 @@ Layout: ``runs/033_partition_final.png``.
 The top
 -------
 
-Stage times so far (``build/stage_times.txt``): top placement 586 s,
-clock tree 491 s, skew 156 s, hold sessions 28 to 42 s each, routing 1,725
-s, ECO functional slow 955 s and fast 565 s.
+The top's stages up to its final stage are those of run 032; their inputs
+differ from run 032's only through the partition's views, which the ECO
+stage onward reads. Stage times (``build/stage_times.txt``, seconds)::
+
+   placement 586   clock tree 491   skew 156   hold 4 sessions 185
+   routing 1,725   ECO 4 sessions 2,113   size-only 585   polish 784
+   trim 529        hold 2 sessions 1,215
+
+On each stage's own extraction (``summary.txt``)::
+
+   stage / pass                   before (setup / hold)   after
+   ECO func slow                  -1.865 / -0.118         -0.623 / +0.005
+   ECO func fast                  +3.484 / -0.060         +3.483 / +0.005
+   ECO shift fast                 +25.563 / +0.005        +25.563 / +0.005
+   ECO shift slow                 +20.891 / +0.123        +20.891 / +0.123
+   size-only (setup, slow)        -0.626                  -0.280
+   polish                         -0.280 / +0.084         -0.057 / +0.080
+   trim (setup, slow)             -0.057                  -0.024
+   hold, func fast                +3.472 / -0.007         +3.472 / +0.044 (37 delay cells)
+   hold, shift fast               +25.594 / +0.048        +25.594 / +0.051 (1 delay cell)
+
+The sign-off command's timing checks on the hold-fix database (``signoff
+run -j 4 signoff/rtx_top.toml --only slack,constrained,clocks,sdc,exceptions
+-D top_final=build/rtx_top/hold_fix``, beside the final stage)::
+
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.037867 ns (at least 0), u_interleaver.u_scheduler.granted_q[18]$_DFF_PN0_/Q to u_interleaver.u_port0.command_mask[7]$_SDFF_PN0_/D; 2 of 20425 endpoints miss, by 0.04246 ns in all
+   PASS  constrained, clocks, exceptions, sdc
+   figures: period_ns=8.695 setup_slack_ns=-0.037867 hold_slack_ns=0.043821 timed_endpoints=46413 exceptions=17 excepted_endpoints=318
+
+(run 032's hold-fix database: -0.037431 ns at one endpoint, hold +0.046273
+ns.) The final stage's setup pass after the antenna passes works on these
+endpoints. The final stage started at 12:53.
