@@ -121,4 +121,24 @@ run -j 4 signoff/rtx_top.toml --only slack,constrained,clocks,sdc,exceptions
 
 (run 032's hold-fix database: -0.037431 ns at one endpoint, hold +0.046273
 ns.) The final stage's setup pass after the antenna passes works on these
-endpoints. The final stage started at 12:53.
+endpoints.
+
+The top's final stage (``build/rtx_top/final``, 12:53 to 14:31, 5,904 s)::
+
+   macro inputs from 180 up                5 diodes
+   kit's rule, rounds 1 to 5               99, 12, 2, 1, 0 nets
+   near rule before the setup pass         55 pins on 50 nets, 55 diodes
+                                           (17 Metal4, 16 Metal3, 14 Metal5, 5 Metal2, 2 TopMetal1, 1 TopMetal2)
+   kit's rule after it                     4 nets, then 0
+   setup pass                              round 1 -0.105 ns before, 38 driver stages on the
+                                           failing paths, 13 changed, 92 nets routed again;
+                                           round 2 +0.048 ns before
+   near rule after the setup pass          3 pins on 3 nets, 3 diodes (TopMetal1, Metal4, Metal4)
+   kit's rule after it                     0 nets
+   left at 90%                             0 pins
+   final check_antennas                    0 nets; macro inputs with the macro's share: 0
+
+The stage's own report on its extraction at the slow corner
+(``metrics.txt``): setup +0.048 ns (clk_il), hold +0.056 ns.
+
+Layout: ``runs/033_top_final.png``.
