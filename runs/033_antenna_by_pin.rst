@@ -142,3 +142,82 @@ The stage's own report on its extraction at the slow corner
 (``metrics.txt``): setup +0.048 ns (clk_il), hold +0.056 ns.
 
 Layout: ``runs/033_top_final.png``.
+
+The make's sign-off steps
+-------------------------
+
+``make -j3 signoff`` ended ``8 passed, 3 failed`` at 15:36
+(``build/signoff_steps/result``)::
+
+   FAIL signoff-partition (900 s)       record: excepted_endpoints 8 against 6 (renewed since, see above)
+   FAIL signoff-top (1856 s)            killed by the kernel's out-of-memory killer (see below)
+   PASS check-flat-timing (454 s)
+   PASS check-clock-tree (240 s)
+   PASS check-antenna-strict (3379 s)
+   PASS check-utilization (13 s)
+   FAIL check-ir (0 s)                  the top's report.json was missing, since its run was killed
+   PASS scan-sim-final (263 s)
+   PASS sim-fourstate (22 s)
+   PASS sim-phase (0 s)
+   PASS sim-phase-gates-final (289 s)
+
+The kit's antenna deck without its diode credit on the top's GDS, with the
+partition's cell in its four places (``build/checks/antenna_strict.rpt``)::
+
+   markers by rule (build/checks/antenna_strict/antenna.lyrdb)
+     all                           0
+   RESULT PASS antenna_strict
+
+(``860959f``'s make: 8 markers.)
+
+The top's sign-off run in the make was killed at 1,856 s (``make[1]:
+*** [Makefile:474: signoff-top] Killed``; the kernel log names the
+command's Python process at 14 GB resident). Beside it ran the strict deck
+(6 GB), the flat and clock-tree checks, the phase simulation of the final
+netlists and a second sign-off run of the partition (4 threads) started by
+hand, which took the machine's 47 GB over. Before it was killed, every
+check it had ended passed but one::
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place23246/X 308.9 fF (at most 300), place23261/X 304.7 fF (at most 300)
+         fail capacitance/shift/slow_1p08V_125C: 2 pins over; (the same two pins)
+         note: antenna diodes count as capacitance, and not as fanout
+   PASS  slack        42 of 42 items passed
+   PASS  lock, design, size, structure, equiv, crossings, grid, placement, bench,
+         antenna, coverage, gatesim, macros, rtl, parasitics, corners, power,
+         mutants, clocks, exceptions, constrained, sdc
+
+Both pins are ``sg13g2_buf_1`` outputs of the top's placement buffering
+that drive a partition input (``place23246`` drives ``net23245`` to
+``u_partition0/ptm_data[27]``, a ``sg13g2_buf_2`` and the diode
+``antenna_partition_119``; ``place23261`` drives ``net23260`` the same
+way), and both nets held the same loads on the hold-fix database. The
+partition's input pins now carry the diode behind each port and its wire
+(``ptm_data[27]``: 14.5 fF in the final slow view, 12.1 fF in the
+clock-tree stage's estimate), and the trim stage upsizes a buffer only
+over the limit on its own extraction, before the final stage reroutes
+around these nets. The ``860959f`` make passed this check. This is a miss
+of run 033's layout: the top is not signed off.
+
+The partition's second sign-off run, started by hand on the same layout
+with the renewed record (``signoff run -j 4 signoff/rtx_partition.toml``,
+its own output folder)::
+
+   SIGNOFF PASS rtx_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks on the final layouts (figures of the make's steps):
+
+- flat timing across both levels: func slow setup +0.048 ns, hold +0.056
+  ns; func fast setup +3.392, hold +0.027; shift slow +17.704 / +0.117;
+  shift fast +24.352 / +0.028; every result PASS;
+- clock tree, slow: clk_il spread 0.424 ns, clk_port 0.418, clk_sym 0.085,
+  pclk 0.144, latest sink 5.497 ns; pairs +0.282 / -0.308 / +0.325 /
+  -0.339 ns; fast: clk_il 0.313, clk_port 0.185, latest sink 2.509 ns;
+  both PASS;
+- utilization: partition 51.8%, top 49.4%, channels 19.68, 20.16 and 20.16
+  um, both PASS;
+- scan shift on the final netlists: partition 4 chains, 1,250 shift
+  cycles, top 17 chains, 1,811 shift cycles, 0 failed;
+- divided-clock phase on the final netlists, slow and fast: 7 probes, 11
+  rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge
+  in phase.
