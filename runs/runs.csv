@@ -36,3 +36,4 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 031,rebuild-corrected-shift,rtx_top,hold_fix,0.002,,0.037,,0,,,56e3047
 032,rrc-flood-rebuild,rtx_top,hold_fix,-0.037,,0.046,0,,,,7b67d42
 032,rrc-flood-rebuild,rtx_partition,final,3.932,,0.037,,0,540160,,7b67d42
+033,antenna-by-pin,rtx_partition,final,3.898,,0.038,,0,541220,51.8,fc29c63

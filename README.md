@@ -34,14 +34,24 @@ behind each of its 183 input ports, since the top's check sees no gate
 behind a partition pin. Run 033 (`runs/033_antenna_by_pin.rst`) is `make
 -j3 signoff` from an empty build folder with that flow:
 
-- partition: 0 pins left within 10% of a rule, 0 strict-deck markers on
-  its own GDS, and its sign-off run passed every check but the record of
-  excepted endpoints (8 against 6: the diode behind `rst_port_n` ends one
-  more path from that port), which was renewed (commit `aac0e4d`; setup
-  +3.8981 ns, hold +0.037654 ns);
-- top: still in its layout stages when this README was written (see the
-  record for the stage it reached). Its strict deck, its sign-off run and
-  every check on its final layout are still to run with the new repair.
+- the strict antenna deck finds 0 markers on the top's GDS (3,379 s) and 0
+  on the partition's own;
+- the partition passes its sign-off run (`SIGNOFF PASS rtx_partition: 30
+  passed`, setup +3.8981 ns, hold +0.037654 ns) once its record of
+  excepted endpoints was renewed (8 against 6: the diode behind
+  `rst_port_n` ends one more path from that port; commit `aac0e4d`);
+- the top's sign-off run fails its electrical check: two `sg13g2_buf_1`
+  drivers of partition inputs load 308.9 and 304.7 fF against 300 fF at
+  the slow corner. The partition's input pins now carry the port diode and
+  its wire, and the trim stage upsizes a buffer only once it is over the
+  limit on its own extraction, before the final stage reroutes. Every other
+  check of that run that has reported passed, slack among them (see the
+  record). The make's own sign-off run of the top was killed for memory
+  with a second run beside it, and the IR check, which reads its report,
+  failed with it;
+- flat timing across both levels (func slow setup +0.048 ns, hold +0.056
+  ns; func fast hold +0.027 ns), the clock tree, utilization, scan shift
+  and the divided-clock phase simulations of the final netlists pass.
 
 The table's figures come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`). Runs 020 to 031 were built from the RTL
@@ -69,7 +79,7 @@ untimed (record 030).
 | Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 029 | met |
 | Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 029 | met |
 | Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 029 | met |
-| Antennas, strict deck without diode credit | none | top's GDS with the partition's cell in it: 8 markers with the flow of `860959f` (run 029: 0; run 027: 22 at two gates); run 033, flow of `fc29c63`: 0 markers on the partition's own GDS, the top's still to run | `make check-antenna-strict`; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | not met at `860959f` (open) |
+| Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it, and 0 on the partition's own (run 033, flow of `fc29c63`); 8 on the top's with the flow of `860959f` | `make check-antenna-strict`; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | met |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,334 / 37,729 logic cells | synthesis, run 032 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 18 of 20 (run 032's sign-off run); top 27 of 30 and 19 of 20 (`--only lock,design,bench,coverage,mutants` on the bench of the commit that holds this README) | sign-off's mutants check, RTL of `1bbe8d8` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
@@ -98,35 +108,40 @@ closure tables in `doc/closure.rst`, made from run 029's reports),
 utilization and channels, IR drop, the scan shift
 and divided-clock phase simulations of the final netlists, and the
 hand-off views with their pin and model checks (their scan shift models
-and constraints carry the gap of run 030). `signoff/pending` is empty.
+and constraints carry the gap of run 030). On run 033's layouts (current
+RTL and flow): the strict antenna deck at both levels, the partition's
+sign-off run, flat timing across both levels in both modes at both
+corners, the clock tree, utilization, scan shift and the divided-clock
+phase simulations of the final netlists. `signoff/pending` is empty.
 
 Open (each is written down here with its reason):
-- The strict antenna deck on the top's GDS: 8 markers with the flow of
-  `860959f` (its `make -j3 signoff` from a clean checkout, where every
-  other step passed). Where they stood was not recorded on this machine.
-  The repair of `fc29c63` (run 033) covers the holes found in the old one:
-  a diode beside the first pin listed rather than the gate near the rule,
-  nets left out once they held a diode anywhere, no via sum judged, no
-  near-rule pass in the partition, and no diode behind the partition's
-  input pins. The top's strict deck has not yet run on it.
-- The top with the RTL of `1bbe8d8`: no figures of its final layout are on
-  record here (run 032's session landed in its final stage, run 033's top
-  was still being built). On run 032's hold-fix database the sign-off
-  timing checks missed setup by 0.037 ns at one of 20,425 endpoints
-  (functional mode, slow corner; hold +0.046 ns), before the final
-  stage's setup pass. Its release run, `make handoff` for the top and the
-  closure tables follow.
-  The sign-off passes of runs 020 to 029, the shift-mode rows of the
-  closure tables (`doc/closure.rst`, run 029) and the shift-mode hand-off
-  views of runs 028 and 029 were made with the earlier shift constraints,
-  which did not time the registers behind the divider gates (run 030).
-- `make signoff` from an empty build folder at one commit ran to its end
-  at `860959f` with the antenna failure above, so release 1.0 is not
-  declared. The top's routing takes about 25 to 30 minutes (runs 032 and
-  033), its layout from placement to the end of the hold stages about 2
-  hours 40 minutes (run 032), and the strict deck on the top's GDS 3,183 s
-  in the make at `860959f`; the partition's final stage with the new antenna passes took
-  26 minutes in run 033 (run 032: 10).
+- The top's electrical check (run 033): `place23246/X` at 308.9 fF and
+  `place23261/X` at 304.7 fF against the 300 fF limit, both
+  `sg13g2_buf_1` drivers of partition inputs. The trim stage
+  (`upsize_loaded_buffers` in `flow/rtx_top/trim.tcl`) upsizes a buffer
+  only over the limit on its own extraction, and the final stage's antenna
+  and setup passes reroute after it; the partition's input pins grew with
+  the port diodes (`ptm_data[27]`: 14.5 fF in run 033's slow view). Not yet
+  repaired: the fix needs a margin in that rule or a load pass after the
+  final stage's last reroute, and a new top final stage and sign-off run.
+- The top with the RTL of `1bbe8d8`: its release run, `make handoff` for
+  the top and the closure tables have not run on a final layout of the
+  current RTL. The sign-off passes of runs 020 to 029, the shift-mode rows
+  of the closure tables (`doc/closure.rst`, run 029) and the shift-mode
+  hand-off views of runs 028 and 029 were made with the earlier shift
+  constraints, which did not time the registers behind the divider gates
+  (run 030).
+- `make signoff` from an empty build folder at one commit has not yet
+  passed every step: at `860959f` the strict antenna deck failed; in run
+  033 (flow of `fc29c63`) the partition's record, the top's sign-off run
+  (killed for memory beside a second run; its electrical check fails) and
+  the IR check behind it failed. Run 033 took 5 hours 4 minutes to its
+  last step (10:32 to 15:36): the top's layout from placement to the end
+  of the hold stages about 2 hours 20 minutes, its final stage 98 minutes,
+  the partition's final stage with the new antenna passes 26 minutes (run
+  032: 10), and the strict deck on the top's GDS 56 minutes. When the top's
+  sign-off run was killed, its command held 14 GB and the strict deck 6
+  GB; a third heavy run beside them took the machine's 47 GB over.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -147,7 +162,7 @@ Open (each is written down here with its reason):
   flow: it reads OpenROAD's `check_antennas`, which leaves out the gate
   pin's own Metal1 shape that the deck adds (under 5 against 200 in the
   kit's cells), so it works at 90% of each rule. Only the strict deck
-  itself judges the result.
+  itself judges the result (run 033: 0 markers at both levels).
 - Mutant survivors: partition 91 (equivalent) and 106 (an outcome that
   the interface leaves free), top 6, 7, 12 and 91 (undone before
   anything reads them), each with its reason in `doc/verification.rst`
@@ -165,10 +180,11 @@ Release 1.0 is not declared. Its terms are one `make signoff` from an
 empty build folder and `make handoff`, both at one commit, and CI passing
 from a fresh clone with an empty HOME. `make -j3 signoff` at `860959f`
 ended with the strict antenna deck failing (8 markers on the top's GDS).
-Run 033 is `make -j3 signoff` from an empty build folder with the antenna
-repair of `fc29c63`; the partition's layout changed with it (input-port
-and near-rule diodes), so the partition's release run and hand-off views
-of run 032 no longer stand for the current flow. Open for the release: a
+Run 033, `make -j3 signoff` from an empty build folder with the antenna
+repair of `fc29c63`, passes the strict deck and leaves the top's
+electrical check failing; the partition's layout changed with it
+(input-port and near-rule diodes), so the partition's release run and
+hand-off views of run 032 no longer stand for the current flow. Open for the release: a
 `make signoff` that passes every step at one commit, the release runs of
 both levels on its layouts, `make handoff`, and CI at the release
 commit.
