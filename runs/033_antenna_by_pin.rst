@@ -221,3 +221,38 @@ The own checks on the final layouts (figures of the make's steps):
 - divided-clock phase on the final netlists, slow and fast: 7 probes, 11
   rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge
   in phase.
+
+The top's second sign-off run
+-----------------------------
+
+``signoff run -j 8 signoff/rtx_top.toml`` on the same layout, with its own
+output folder, alone beside the strict deck's last minutes (15:11 to
+16:12)::
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst place23246/X 308.9 fF (at most 300), place23261/X 304.7 fF (at most 300)
+         fail capacitance/shift/slow_1p08V_125C: (the same two pins)
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 3648 s
+   PASS  lvs          11 of 11 items passed
+   PASS  ir, routing, power, antenna, and every other check that ran
+   FAIL  record       17 of 19 items passed
+         fail exceptions: 17, recorded as 16 (within 0.02)
+         fail timed_endpoints: 46413, recorded as 42769 (within 855)
+   figures: ... synth_cells=37731 ... cell_area_um2=1.1323e+06 wire_length_um=6.6373e+06 power_mw=181.5 period_ns=8.695 setup_slack_ns=0.047958 hold_slack_ns=0.027372 timed_endpoints=46413 exceptions=17 excepted_endpoints=318
+   SIGNOFF FAIL rtx_top (not signed off): 29 passed; failed: electrical, record; not applicable: frozen, rebuilt, faults
+
+The top's recorded figures for these two date from run 020 (commit
+``b6c02f8``), before the corrected scan shift constraints of run 030 timed
+the registers behind the divider gates and before the RTL of ``1bbe8d8``;
+run 031's and 032's hold-fix databases already timed 46,411 and 46,413
+endpoints. ``signoff run --only exceptions,slack --record`` on this layout
+renewed the exceptions (17) and the slack figures; it does not write
+``timed_endpoints``, which still reads run 020's 42,769, so the top's
+record check still fails on it until a run of the check that writes it
+records it.
+
+The IR check, run by hand on this run's report and the partition's
+(``flow/check/ir_drop.py``): VDD and VSS within the limit added over both
+levels (VDD 0.018% + 0.084% = 0.102%, VSS 0.024% + 0.063% = 0.087%,
+limit 3% per rail), ``RESULT PASS ir``.

@@ -24,12 +24,12 @@ rtx_top,cell_area_um2,1.12158e+06
 rtx_top,core_area_um2,2.89705e+07
 rtx_top,die_area_um2,2.91443e+07
 rtx_top,excepted_endpoints,318
-rtx_top,exceptions,16
-rtx_top,hold_slack_ns,0.051419
+rtx_top,exceptions,17
+rtx_top,hold_slack_ns,0.027372
 rtx_top,max_delays_ns,58.695
 rtx_top,period_ns,8.695
 rtx_top,power_mw,180.804
-rtx_top,setup_slack_ns,0.041254
+rtx_top,setup_slack_ns,0.047958
 rtx_top,synth_cells,37607
 rtx_top,timed_endpoints,42769
 rtx_top,wire_length_um,6.77214e+06

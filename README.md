@@ -44,11 +44,15 @@ behind a partition pin. Run 033 (`runs/033_antenna_by_pin.rst`) is `make
   drivers of partition inputs load 308.9 and 304.7 fF against 300 fF at
   the slow corner. The partition's input pins now carry the port diode and
   its wire, and the trim stage upsizes a buffer only once it is over the
-  limit on its own extraction, before the final stage reroutes. Every other
-  check of that run that has reported passed, slack among them (see the
-  record). The make's own sign-off run of the top was killed for memory
-  with a second run beside it, and the IR check, which reads its report,
-  failed with it;
+  limit on its own extraction, before the final stage reroutes. A second
+  run of the command on the same layout passed every other check (slack:
+  setup +0.047958 ns, hold +0.027372 ns; DRC, LVS and IR among them) but
+  the record of exceptions and timed endpoints, last renewed in run 020
+  (the exceptions renewed now; `timed_endpoints` still reads run 020's
+  42,769 against 46,413). The make's own sign-off run of the top was killed for
+  memory with a third heavy run beside it, and the IR check, which reads
+  its report, failed with it (run by hand on the second run's report:
+  PASS, VDD 0.102% over both levels);
 - flat timing across both levels (func slow setup +0.048 ns, hold +0.056
   ns; func fast hold +0.027 ns), the clock tree, utilization, scan shift
   and the divided-clock phase simulations of the final netlists pass.
@@ -70,20 +74,20 @@ untimed (record 030).
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `e639e94` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 029 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 029) | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.064 ns (run 027), +3.932 ns with the RTL of `1bbe8d8` (run 032); top +0.031 ns (func, slow); flat across both levels +0.031 ns (func slow), +3.304 (func fast); scan shift +21.354 / +25.782 with the earlier constraints, which left the registers behind the divider gates untimed (run 030) | sign-off slack check, `make check-flat-timing`, run 029 | met in the functional mode on the earlier RTL; run 032's top hold-fix database with the new RTL: -0.037 ns at one endpoint (func, slow) before its final stage (open) |
-| Hold, every mode and corner | 0 ns | partition +0.032 ns (run 027), +0.037 ns with the RTL of `1bbe8d8` (run 032); top +0.045 ns (fast) and flat +0.032 ns (func fast) in the functional mode (run 029); scan shift at the fast corner with the corrected constraints -0.066 ns, 6 endpoints (run 030's final layout, equal to run 029's) ; run 031's hold-fix database with the corrected constraints: +0.037 ns worst in both modes, setup +0.00186 ns; run 032's hold-fix database with the new RTL: +0.046 ns | sign-off slack check, runs 029 to 031 | met on the hold-fix databases of runs 031 and 032; the final layouts are still to be judged (open) |
-| Insertion delay to any sink | 6.0 ns | 5.486 ns (slow), 2.454 ns (fast) | `make check-clock-tree`, final layouts, run 029 | met |
-| Skew within each clock | 0.6 ns | slow: clk_il 0.493, clk_port 0.490, clk_sym 0.100, pclk 0.015 ns; fast: 0.259, 0.215, 0.036, 0.019 ns (nominal latencies; run 020: clk_il 2.942) | same, run 029 | met |
-| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.298 ns (clk_il to clk_port); fast: -0.150 ns | same, run 029 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.8981 ns; top +0.047958 ns (func, slow); flat across both levels +0.048 ns (func slow), +3.392 (func fast), +17.704 / +24.352 (shift slow / fast) | sign-off slack check, `make check-flat-timing`, run 033 | met |
+| Hold, every mode and corner | 0 ns | partition +0.037654 ns; top +0.027372 ns; flat +0.027 ns (func fast), +0.028 ns (shift fast) | sign-off slack check, `make check-flat-timing`, run 033 | met |
+| Insertion delay to any sink | 6.0 ns | 5.497 ns (slow), 2.509 ns (fast) | `make check-clock-tree`, final layouts, run 033 | met |
+| Skew within each clock | 0.6 ns | slow: clk_il 0.424, clk_port 0.418, clk_sym 0.085, pclk 0.144 ns; fast: 0.313, 0.185, 0.049, 0.071 ns (nominal latencies) | same, run 033 | met |
+| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.339 ns (clk_sym to clk_il); fast: -0.158 ns | same, run 033 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
 | Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,100 um2; top 29,144,300 um2 (run 020's floorplan, unchanged) | sign-off `goals` (partition); floorplan | met |
-| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 029 | met |
-| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 029 | met |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.022%, top 0.076%, added 0.098% (VDD); VSS 0.085% | `make check-ir`, run 029 | met |
+| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 033 | met |
+| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 033 | met |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.018%, top 0.084%, added 0.102% (VDD); VSS 0.087% | `flow/check/ir_drop.py` (the check of `make check-ir`) on the second sign-off run's report, run 033 | met |
 | Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it, and 0 on the partition's own (run 033, flow of `fc29c63`); 8 on the top's with the flow of `860959f` | `make check-antenna-strict`; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | met |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,334 / 37,729 logic cells | synthesis, run 032 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 18 of 20 (run 032's sign-off run); top 27 of 30 and 19 of 20 (`--only lock,design,bench,coverage,mutants` on the bench of the commit that holds this README) | sign-off's mutants check, RTL of `1bbe8d8` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS in a release run, 30 passed (run 032's layout with the RTL of `1bbe8d8`, commit `8bc08cb`); top: SIGNOFF PASS in a release run, 30 passed (run 029, commit `188b51c`), with the earlier shift constraints; with the corrected ones the slack check fails (run 030); signoff 1.6d | `signoff run --release` | not met for the top (open) |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 passed (run 033's layout, not a release run); top: SIGNOFF FAIL, 29 passed, failed electrical (two drivers at 308.9 and 304.7 fF against 300) and record (timed endpoints still recorded from run 020) (run 033); signoff 1.6d | `signoff run` | not met for the top (open) |
 
 ## What is closed and what is open
 
