@@ -12,13 +12,13 @@ the APB registers on the south side. The partitions run on clk_port
 (clk_il / 2). The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-<img src="runs/029_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
+<img src="runs/033_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
 
-*The top of run 029, routed and filled on run 022's clock tree: the four
-partitions along the north edge, the eight banks in two rows facing their
-channel, the top's logic between them and the pins on the west, east and
-south edges. Its routed clock nets are in `runs/027_top_clock_final.png`,
-the routed partition in `runs/010_partition_final.png`.*
+*The top of run 033 (current RTL, flow of `fc29c63`), routed and filled:
+the four partitions along the north edge, the eight banks in two rows
+facing their channel, the top's logic between them and the pins on the
+west, east and south edges. The routed partition of run 033 is in
+`runs/033_partition_final.png`.*
 
 ## Status
 
