@@ -165,8 +165,17 @@ if { [repair_antennas_near_rule $strict_antenna_scale near] > 0 } {
 #     the same rule (4 to 16), that takes over all its loads;
 #   - any other cell below 60 fF goes to its next size, where there is one.
 # The changed nets are routed again, and the antenna rounds repeat on them.
-# A second round runs if the first leaves the margin unmet.
+# Up to three rounds run, until the margin is met and no output stands
+# over its limit.
 set setup_fix_margin 0.02
+
+# The same rounds mend each output whose load stands over its capacitance
+# limit on this extraction: the partitions' port diodes and the antenna
+# rounds' reroutes come after the trim stage's load check (trim.tcl) and
+# lengthen wires. A data cell goes to its next size, and a later round
+# takes it further if that is not enough; a clock net's driver, a fixed
+# cell and a cell without a larger size are left, and listed in
+# setup_fix.txt.
 
 proc fix_extract_apart { odb spef } {
   set dir [file dirname $spef]
@@ -333,6 +342,58 @@ proc drive_failing_stages { stages round } {
   return $count
 }
 
+# Outputs over their capacitance limit, read from the report as
+# {pin load limit} triples (pF). A line that says VIOLATED and does not
+# parse stops the stage.
+proc loaded_outputs { report } {
+  report_check_types -max_capacitance -violators -digits 4 > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set loaded {}
+  foreach line [split $text \n] {
+    if { ![string match "*VIOLATED*" $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)\s*$} $line -> pin limit cap] } {
+      error "final: unparsed line in $report: $line"
+    }
+    lappend loaded $pin $cap $limit
+  }
+  return $loaded
+}
+
+proc drive_loaded_outputs { loaded summary } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {pin cap limit} $loaded {
+    set sta_pin [get_pins -quiet $pin]
+    if { $sta_pin eq "" } {
+      error "final: $pin, over its capacitance limit, is not found"
+    }
+    set inst_name [get_full_name [get_cells -of_objects $sta_pin]]
+    set inst [$block findInst $inst_name]
+    set master [[$inst getMaster] getName]
+    set net [[sta::sta_to_db_pin $sta_pin] getNet]
+    set parts [cell_drive $master]
+    set larger {}
+    if { $parts ne "" } {
+      lassign $parts family drive
+      set larger [lmap size [kit_sizes $family] { if { $size <= $drive } continue; set size }]
+    }
+    if { $inst eq "NULL" || [$inst isFixed] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")
+         || [llength $larger] == 0 } {
+      puts $summary [format "left: %s (%s) at %.4f pF against %.4f pF" $pin $master $cap $limit]
+      continue
+    }
+    set new sg13g2_${family}_[lindex $larger 0]
+    replace_cell $inst_name $new
+    incr count
+    puts $summary [format "load: %s %s at %.4f pF against %.4f pF, now %s" $pin $master $cap $limit $new]
+  }
+  return $count
+}
+
 proc final_setup_fix { margin rounds } {
   set dir [stage_dir final]
   set summary [open $dir/setup_fix.txt w]
@@ -342,20 +403,28 @@ proc final_setup_fix { margin rounds } {
     fix_extract_apart $dir/setup_fix_$round.odb $spef
     read_spef $spef
     set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
-    set line [format "round %d: setup %.3f ns before" $round $wns]
+    set loaded [loaded_outputs $dir/setup_fix_${round}_loaded.rpt]
+    set line [format "round %d: setup %.3f ns before, %d outputs over the capacitance limit" \
+      $round $wns [expr {[llength $loaded] / 3}]]
     puts $line
     puts $summary $line
     report_checks -path_delay max -group_path_count 5 -fields {capacitance slew} -digits 3 \
       > $dir/setup_fix_${round}_before.rpt
     file delete $dir/setup_fix_$round.odb
-    if { $wns >= $margin } {
+    if { $wns >= $margin && [llength $loaded] == 0 } {
       break
     }
-    set stages [failing_stages $dir/setup_fix_${round}_paths.rpt $margin]
+    set stages {}
+    if { $wns < $margin } {
+      set stages [failing_stages $dir/setup_fix_${round}_paths.rpt $margin]
+    }
     global_route -start_incremental
     set before [top_snapshot]
     set changed [drive_failing_stages $stages $round]
     puts $summary "round $round: [dict size $stages] driver stages on the failing paths, $changed changed"
+    set resized [drive_loaded_outputs $loaded $summary]
+    puts $summary "round $round: $resized outputs over the capacitance limit resized"
+    incr changed $resized
     if { $changed == 0 } {
       global_route -end_incremental
       break
@@ -383,7 +452,7 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 # scan_en and test_mode held as sign-off's functional mode holds them
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-final_setup_fix $setup_fix_margin 2
+final_setup_fix $setup_fix_margin 3
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Gates that the setup pass routed again, or whose first diode joined their
