@@ -38,3 +38,5 @@ run,id,level,stage,wns_ns,tns_ns,worst_hold_ns,overflow,drc,cell_area_um2,utiliz
 032,rrc-flood-rebuild,rtx_partition,final,3.932,,0.037,,0,540160,,7b67d42
 033,antenna-by-pin,rtx_partition,final,3.898,,0.038,,0,541220,51.8,fc29c63
 033,antenna-by-pin,rtx_top,final,0.048,,0.027,,0,1132300,49.4,fc29c63
+034,capacitance-in-final,rtx_partition,final,3.898,,0.038,,0,541220,51.8,aabf393
+034,capacitance-in-final,rtx_top,final,0.048,,0.027,,0,1132300,49.4,aabf393

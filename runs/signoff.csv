@@ -20,16 +20,16 @@ rtx_top,bench_bypass_bytes_per_kcycle,4000
 rtx_top,bench_bytes_per_kcycle,3578
 rtx_top,bench_mixed_bytes_per_kcycle,3795
 rtx_top,bench_staggered_bytes_per_kcycle,3445
-rtx_top,cell_area_um2,1.12158e+06
-rtx_top,core_area_um2,2.89705e+07
-rtx_top,die_area_um2,2.91443e+07
+rtx_top,cell_area_um2,1.13231e+06
+rtx_top,core_area_um2,2.89742e+07
+rtx_top,die_area_um2,2.9148e+07
 rtx_top,excepted_endpoints,318
 rtx_top,exceptions,17
 rtx_top,hold_slack_ns,0.027372
 rtx_top,max_delays_ns,58.695
 rtx_top,period_ns,8.695
-rtx_top,power_mw,180.804
+rtx_top,power_mw,181.502
 rtx_top,setup_slack_ns,0.047958
-rtx_top,synth_cells,37607
-rtx_top,timed_endpoints,42769
-rtx_top,wire_length_um,6.77214e+06
+rtx_top,synth_cells,37731
+rtx_top,timed_endpoints,46413
+rtx_top,wire_length_um,6.63732e+06
