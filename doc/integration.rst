@@ -472,10 +472,9 @@ sign-off command, both levels         release runs: partition SIGNOFF PASS on ru
                                       layout (30 passed) with the earlier scan shift constraints, which
                                       left the registers behind the divider gates untimed; with the
                                       corrected ones shift-mode hold misses by 0.066 ns at the fast
-                                      corner (run 030). Run 033 (current RTL and flow): partition
-                                      SIGNOFF PASS (30 passed, not a release run); the top fails its
-                                      electrical check (two partition-input drivers at 308.9 and 304.7
-                                      fF against 300), so the top is not signed off
+                                      corner (run 030). Run 034 (current RTL, flow of ``aabf393``):
+                                      partition and top SIGNOFF PASS (30 passed each), not release
+                                      runs
 flat timing across both levels        run 029: met in the functional mode at the slow and fast corners
                                       (worst setup +0.031 ns, worst hold +0.032 ns); its shift-mode
                                       figures did not time the registers behind the divider gates
@@ -485,9 +484,9 @@ clock tree skew, 0.6 ns               run 029: met at both corners (clk_il sprea
 divided clock phase on gates          run 029: passed on the final netlists with SDF from the sign-off
                                       SPEF at the slow and fast corners (11 rst_n releases, 4 presetn
                                       alone, 4 scan exits, every divided clock edge in phase)
-antennas, kit deck without diode      run 033 (repair of ``fc29c63``): 0 markers on the top's GDS and
-credit                                0 on the partition's own (the flow of ``860959f``: 8 on the
-                                      top's); the sign-off antenna check passes
+antennas, kit deck without diode      runs 033 and 034 (repair of ``fc29c63``): 0 markers on the top's
+credit                                GDS, and 0 on the partition's own in run 033 (the flow of
+                                      ``860959f``: 8 on the top's); the sign-off antenna check passes
 DRC                                   the kit's main, front-end and well rules pass; its extra rules
                                       are left out for a design over 10,000 cells, and density is not
                                       checked

@@ -12,55 +12,52 @@ the APB registers on the south side. The partitions run on clk_port
 (clk_il / 2). The specification is `doc/specification.rst`, the ports and
 registers are in `doc/interface.rst`.
 
-<img src="runs/033_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
+<img src="runs/034_top_final.png" width="700" alt="rtx_top routed and filled: four partitions along the north edge, eight banks in two rows, the top's logic between them">
 
-*The top of run 033 (current RTL, flow of `fc29c63`), routed and filled:
+*The top of run 034 (current RTL, flow of `aabf393`), routed and filled:
 the four partitions along the north edge, the eight banks in two rows
 facing their channel, the top's logic between them and the pins on the
-west, east and south edges. The routed partition of run 033 is in
-`runs/033_partition_final.png`.*
+west, east and south edges. The routed partition of run 033, which run
+034 rebuilt to the same figures, is in `runs/033_partition_final.png`.*
 
 ## Status
 
-**Not signed off.** At commit `860959f`, `make -j3 signoff` from a clean
-checkout ended `10 passed, 1 failed`: the kit's antenna deck without its
-diode credit (`make check-antenna-strict`) found 8 markers on the top's
-GDS, and every other step passed. Commit `fc29c63` changes the antenna
-repair of both final stages (`flow/lib/antenna.tcl`): each gate pin within
-10% of a metal layer's cumulative rule, or of the deck's cumulative via
-rule, with no diffusion on its wire at that layer gets a diode beside its
-own instance; the partition's final stage does this too, and puts a diode
-behind each of its 183 input ports, since the top's check sees no gate
-behind a partition pin. Run 033 (`runs/033_antenna_by_pin.rst`) is `make
--j3 signoff` from an empty build folder with that flow:
+**Both levels pass the sign-off command on the layouts of run 034; the
+release is not declared.** At commit `860959f`, `make -j3 signoff` from a
+clean checkout ended `10 passed, 1 failed` (the kit's antenna deck without
+its diode credit found 8 markers on the top's GDS). Commit `fc29c63`
+repairs antennas by gate pin at both levels (`flow/lib/antenna.tcl`) and
+puts a diode behind each partition input port; run 033, `make -j3
+signoff` from an empty build folder with it, passed the strict deck and
+left the top's electrical check failing at two `sg13g2_buf_1` drivers of
+partition inputs (308.9 and 304.7 fF against 300 fF). Commit `aabf393`
+makes each setup-fix round of the top's final stage also resize the
+outputs over their capacitance limit on its extraction. Run 034
+(`runs/034_capacitance_in_final.rst`) is run 033's build folder brought to
+`aabf393` by `make rtx_top-final`, which ran the partition's final stage
+and views and the top from its ECO stage on again from the committed
+files, followed by each step of `make signoff` run one by one
+(`make STEP SIGNOFF_BUILT=1`), the top's sign-off run with `--record`:
 
-- the strict antenna deck finds 0 markers on the top's GDS (3,379 s) and 0
-  on the partition's own;
-- the partition passes its sign-off run (`SIGNOFF PASS rtx_partition: 30
-  passed`, setup +3.8981 ns, hold +0.037654 ns) once its record of
-  excepted endpoints was renewed (8 against 6: the diode behind
-  `rst_port_n` ends one more path from that port; commit `aac0e4d`);
-- the top's sign-off run fails its electrical check: two `sg13g2_buf_1`
-  drivers of partition inputs load 308.9 and 304.7 fF against 300 fF at
-  the slow corner. The partition's input pins now carry the port diode and
-  its wire, and the trim stage upsizes a buffer only once it is over the
-  limit on its own extraction, before the final stage reroutes. A second
-  run of the command on the same layout passed every other check (slack:
-  setup +0.047958 ns, hold +0.027372 ns; DRC, LVS and IR among them) but
-  the record of exceptions and timed endpoints, last renewed in run 020
-  (the exceptions renewed now; `timed_endpoints` still reads run 020's
-  42,769 against 46,413). The make's own sign-off run of the top was killed for
-  memory with a third heavy run beside it, and the IR check, which reads
-  its report, failed with it (run by hand on the second run's report:
-  PASS, VDD 0.102% over both levels);
-- flat timing across both levels (func slow setup +0.048 ns, hold +0.056
-  ns; func fast hold +0.027 ns), the clock tree, utilization, scan shift
-  and the divided-clock phase simulations of the final netlists pass.
+- `SIGNOFF PASS rtx_partition: 30 passed` (setup +3.8981 ns, hold
+  +0.037654 ns) and `SIGNOFF PASS rtx_top: 30 passed` (setup +0.047958
+  ns, hold +0.027372 ns; the electrical check passes with the two drivers
+  now `sg13g2_buf_2`; record not applicable in a recording run, which
+  renewed the top's figures in `runs/signoff.csv`, among them
+  `timed_endpoints` 46,413, last recorded in run 020);
+- the strict antenna deck finds 0 markers on the top's GDS;
+- flat timing across both levels, the clock tree, utilization, IR drop
+  (VDD 0.102% over both levels), scan shift and the four-state and
+  divided-clock phase simulations, of the RTL and of the final netlists,
+  pass.
+
+One `make signoff` that passes every step from an empty build folder at
+one commit has not yet run (see open items).
 
 The table's figures come from the runs named in each row (`runs/runs.csv`,
 one record per run in `runs/`). Runs 020 to 031 were built from the RTL
 before commit `1bbe8d8` (a line flooded with RRC words stopped framing;
-record 032); runs 032 and 033 from the current RTL. The last top layout
+record 032); runs 032 to 034 from the current RTL. The last top layout
 with a figure on record for every check is run 029's (commit `188b51c`, flow equal to
 `9a56471`): `signoff run --release` passed there with the earlier scan
 shift constraints, which left the registers behind the divider gates
@@ -74,24 +71,24 @@ untimed (record 030).
 | Rate, 16 mixed profiles / every byte bypassing | 3130 | 3795 / 4000 | bench, commit `e639e94` | met |
 | Replay latency, RRC capture to first replay byte | 16 clk_port cycles | 7 of the partition's 14 at most seen; the top adds 2 by construction | partition assertion, every replay of every run | met in simulation |
 | Divided clocks in phase after every reset and scan exit | first common edge, then every 2nd / 4th clk_il edge | RTL: 15 resets and 4 scan exits, every gate output in phase; final netlists of run 029 with SDF from the sign-off SPEF, slow and fast: 7 probes, 11 rst_n releases, 4 presetn alone, 4 scan exits, every divided clock edge in phase | `make sim-phase`, `make sim-phase-gates` (run 029) | met |
-| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.8981 ns; top +0.047958 ns (func, slow); flat across both levels +0.048 ns (func slow), +3.392 (func fast), +17.704 / +24.352 (shift slow / fast) | sign-off slack check, `make check-flat-timing`, run 033 | met |
-| Hold, every mode and corner | 0 ns | partition +0.037654 ns; top +0.027372 ns; flat +0.027 ns (func fast), +0.028 ns (shift fast) | sign-off slack check, `make check-flat-timing`, run 033 | met |
-| Insertion delay to any sink | 6.0 ns | 5.497 ns (slow), 2.509 ns (fast) | `make check-clock-tree`, final layouts, run 033 | met |
-| Skew within each clock | 0.6 ns | slow: clk_il 0.424, clk_port 0.418, clk_sym 0.085, pclk 0.144 ns; fast: 0.313, 0.185, 0.049, 0.071 ns (nominal latencies) | same, run 033 | met |
-| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.339 ns (clk_sym to clk_il); fast: -0.158 ns | same, run 033 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
-| Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,100 um2; top 29,144,300 um2 (run 020's floorplan, unchanged) | sign-off `goals` (partition); floorplan | met |
-| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 033 | met |
-| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 033 | met |
-| Static IR drop per rail | 3% (1.5% per level) | partition 0.018%, top 0.084%, added 0.102% (VDD); VSS 0.087% | `flow/check/ir_drop.py` (the check of `make check-ir`) on the second sign-off run's report, run 033 | met |
-| Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it, and 0 on the partition's own (run 033, flow of `fc29c63`); 8 on the top's with the flow of `860959f` | `make check-antenna-strict`; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | met |
+| Setup at 115 MHz, every mode and corner | 0 ns | partition +3.8981 ns; top +0.047958 ns (func, slow); flat across both levels +0.048 ns (func slow), +3.391 (func fast), +17.704 / +24.352 (shift slow / fast) | sign-off slack check, `make check-flat-timing`, run 034 | met |
+| Hold, every mode and corner | 0 ns | partition +0.037654 ns; top +0.027372 ns; flat +0.027 ns (func fast), +0.028 ns (shift fast) | sign-off slack check, `make check-flat-timing`, run 034 | met |
+| Insertion delay to any sink | 6.0 ns | 5.497 ns (slow), 2.509 ns (fast) | `make check-clock-tree`, final layouts, run 034 | met |
+| Skew within each clock | 0.6 ns | slow: clk_il 0.424, clk_port 0.418, clk_sym 0.085, pclk 0.144 ns; fast: 0.313, 0.185, 0.049, 0.071 ns (nominal latencies) | same, run 034 | met |
+| Skew, clk_il to derived-clock registers that exchange data | 0.6 ns | slow: worst pair -0.339 ns (clk_sym to clk_il); fast: -0.158 ns | same, run 034 | met on nominal latencies; the plan's derated figure is 0.71 ns (see open items) |
+| Outline | die area at most 3,000,000 / 29,200,000 um2 | partition 2,994,921 um2; top 29,147,955 um2 (7627.2 x 3821.58 um) | sign-off `goals` and `die_area_um2`, run 034 | met |
+| Utilization, partition / top | 52% / 50%, and no more than 1.5 points below | 51.8% / 49.4% | `make check-utilization`, run 034 | met |
+| Channels between partitions | 40 um at most | 19.68, 20.16 and 20.16 um | `make check-utilization`, run 034 | met |
+| Static IR drop per rail | 3% (1.5% per level) | partition 0.018%, top 0.084%, added 0.102% (VDD); VSS 0.087% | `make check-ir` on both sign-off runs' reports, run 034 | met |
+| Antennas, strict deck without diode credit | none | 0 markers on the top's GDS with the partition's cell in it (run 034, and run 033 with the flow of `fc29c63`), and 0 on the partition's own (run 033; run 034 rebuilt it to the same figures); 8 on the top's with the flow of `860959f` | `make check-antenna-strict`, run 034; `flow/check/antenna_strict.py` on the partition's GDS, run 033 | met |
 | Cells, partition / top's own logic | sign-off bars 48,000 / 42,000 | 22,334 / 37,729 logic cells | synthesis, run 032 | met |
 | Mutants caught, partition / top | 26 of 30 and 14 of 20 | partition 30 of 30 and 18 of 20 (run 032's sign-off run); top 27 of 30 and 19 of 20 (`--only lock,design,bench,coverage,mutants` on the bench of the commit that holds this README) | sign-off's mutants check, RTL of `1bbe8d8` | met |
 | Coverage, lines and branches | 90% each level | partition 100% / 99.0%; top 99.7% / 99.2% | sign-off's coverage check, run 027 | met |
-| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 passed (run 033's layout, not a release run); top: SIGNOFF FAIL, 29 passed, failed electrical (two drivers at 308.9 and 304.7 fF against 300) and record (timed endpoints still recorded from run 020) (run 033); signoff 1.6d | `signoff run` | not met for the top (open) |
+| Whole sign-off | SIGNOFF PASS | partition: SIGNOFF PASS, 30 passed; top: SIGNOFF PASS, 30 passed (record not applicable: the run recorded the top's figures); both on run 034's layouts, not release runs; signoff 1.6d | `signoff run` (the steps `signoff-partition` and `signoff-top` of `make signoff`), run 034 | met on run 034's layouts; the release runs are open |
 
 ## What is closed and what is open
 
-The layout figures here are those of runs 027 to 033 (records in
+The layout figures here are those of runs 027 to 034 (records in
 `runs/`), runs 027 to 031 on the RTL before `1bbe8d8`; the docs and
 records stand at the commit that holds this README, and the top's final
 layout of run 029 was built at `188b51c`, whose flow is the main line's
@@ -112,40 +109,36 @@ closure tables in `doc/closure.rst`, made from run 029's reports),
 utilization and channels, IR drop, the scan shift
 and divided-clock phase simulations of the final netlists, and the
 hand-off views with their pin and model checks (their scan shift models
-and constraints carry the gap of run 030). On run 033's layouts (current
-RTL and flow): the strict antenna deck at both levels, the partition's
-sign-off run, flat timing across both levels in both modes at both
-corners, the clock tree, utilization, scan shift and the divided-clock
-phase simulations of the final netlists. `signoff/pending` is empty.
+and constraints carry the gap of run 030). On run 034's layouts (current
+RTL and flow of `aabf393`): the sign-off runs of both levels (SIGNOFF
+PASS, 30 passed each, not release runs), the strict antenna deck on the
+top's GDS (and on the partition's own in run 033, which run 034 rebuilt to
+the same figures), flat timing across both levels in both modes at both
+corners, the clock tree, utilization, IR drop, scan shift and the
+divided-clock phase simulations of the final netlists.
+`signoff/pending` is empty.
 
 Open (each is written down here with its reason):
-- The top's electrical check (run 033): `place23246/X` at 308.9 fF and
-  `place23261/X` at 304.7 fF against the 300 fF limit, both
-  `sg13g2_buf_1` drivers of partition inputs. The trim stage
-  (`upsize_loaded_buffers` in `flow/rtx_top/trim.tcl`) upsizes a buffer
-  only over the limit on its own extraction, and the final stage's antenna
-  and setup passes reroute after it; the partition's input pins grew with
-  the port diodes (`ptm_data[27]`: 14.5 fF in run 033's slow view). Not yet
-  repaired: the fix needs a margin in that rule or a load pass after the
-  final stage's last reroute, and a new top final stage and sign-off run.
 - The top with the RTL of `1bbe8d8`: its release run, `make handoff` for
   the top and the closure tables have not run on a final layout of the
-  current RTL. The sign-off passes of runs 020 to 029, the shift-mode rows
+  current RTL (run 034's sign-off runs are not release runs). The sign-off passes of runs 020 to 029, the shift-mode rows
   of the closure tables (`doc/closure.rst`, run 029) and the shift-mode
   hand-off views of runs 028 and 029 were made with the earlier shift
   constraints, which did not time the registers behind the divider gates
   (run 030).
 - `make signoff` from an empty build folder at one commit has not yet
-  passed every step: at `860959f` the strict antenna deck failed; in run
-  033 (flow of `fc29c63`) the partition's record, the top's sign-off run
-  (killed for memory beside a second run; its electrical check fails) and
-  the IR check behind it failed. Run 033 took 5 hours 4 minutes to its
-  last step (10:32 to 15:36): the top's layout from placement to the end
-  of the hold stages about 2 hours 20 minutes, its final stage 98 minutes,
-  the partition's final stage with the new antenna passes 26 minutes (run
-  032: 10), and the strict deck on the top's GDS 56 minutes. When the top's
-  sign-off run was killed, its command held 14 GB and the strict deck 6
-  GB; a third heavy run beside them took the machine's 47 GB over.
+  passed every step. At `860959f` the strict antenna deck failed; in run
+  033 (flow of `fc29c63`) the top's electrical check failed (and the
+  partition's record, since renewed, and the top's run in the make, killed
+  for memory beside a second run). Run 034 passed every step of `make
+  signoff` on a build folder that `make rtx_top-final` brought from run
+  033's to `aabf393` (the partition's final stage and views and the top
+  from its ECO stage on rebuilt from the committed files), each step run
+  by hand with `SIGNOFF_BUILT=1` and the top's sign-off run with
+  `--record`; it is not one `make signoff` from an empty build folder.
+  From an empty folder the make takes about 5 hours (run 033: 10:32 to
+  15:36); the top's sign-off run holds 14 GB and the strict deck 6 GB, so
+  no third heavy run may go beside them on a 47 GB machine.
 - The ECO, size-only, polish and trim stages size and buffer on the
   resizer's own placement estimates, not on the extraction they read
   (record 025); each stage's figure on the extraction afterwards is the one
@@ -166,7 +159,8 @@ Open (each is written down here with its reason):
   flow: it reads OpenROAD's `check_antennas`, which leaves out the gate
   pin's own Metal1 shape that the deck adds (under 5 against 200 in the
   kit's cells), so it works at 90% of each rule. Only the strict deck
-  itself judges the result (run 033: 0 markers at both levels).
+  itself judges the result (run 034: 0 markers on the top's GDS; run 033:
+  0 on the partition's own).
 - Mutant survivors: partition 91 (equivalent) and 106 (an outcome that
   the interface leaves free), top 6, 7, 12 and 91 (undone before
   anything reads them), each with its reason in `doc/verification.rst`
@@ -183,15 +177,16 @@ Open (each is written down here with its reason):
 Release 1.0 is not declared. Its terms are one `make signoff` from an
 empty build folder and `make handoff`, both at one commit, and CI passing
 from a fresh clone with an empty HOME. `make -j3 signoff` at `860959f`
-ended with the strict antenna deck failing (8 markers on the top's GDS).
-Run 033, `make -j3 signoff` from an empty build folder with the antenna
-repair of `fc29c63`, passes the strict deck and leaves the top's
-electrical check failing; the partition's layout changed with it
-(input-port and near-rule diodes), so the partition's release run and
-hand-off views of run 032 no longer stand for the current flow. Open for the release: a
-`make signoff` that passes every step at one commit, the release runs of
-both levels on its layouts, `make handoff`, and CI at the release
-commit.
+ended with the strict antenna deck failing (8 markers on the top's GDS);
+run 033 (`fc29c63`) with the top's electrical check failing. At
+`aabf393` every step of `make signoff` passed in run 034, run step by step
+on a build brought up from run 033's, not in one make from an empty
+folder. The partition's layout changed with the antenna repair (input-port
+and near-rule diodes), so the partition's release run and hand-off views
+of run 032 no longer stand for the current flow. Open for the release: a
+`make signoff` from an empty build folder that passes every step at one
+commit, the release runs of both levels on its layouts, `make handoff`,
+and CI at the release commit.
 
 ## RTL freeze
 
@@ -267,7 +262,9 @@ alone, routing with antennas, an ECO stage that repairs the routed layout
 on its extracted parasitics and routes what changed (at the partition once
 for each mode), at the top a stage that only
 sizes cells and swaps pins on the new extraction, a polish stage for slew,
-load and clock-leaf slew, and a second size-only stage, fill, layout stream, the
+load and clock-leaf slew, a second size-only stage, and a final stage
+whose rounds on its extraction mend setup and the outputs over their
+capacitance limit and repair antennas, fill, layout stream, the
 partition's views one corner a session) and then runs the
 sign-off command on the partition and on the top, the project's own flat
 timing and clock-tree check, the utilization and channel check, the IR
