@@ -250,6 +250,7 @@ own processes and the other work on the machine.
 | `e3b02d4` | as `8be4cc2`, with the RTL and constraints of run 022 | 11 passed, 0 failed | 1432 s | not timed | not sampled; the top's routing (8 threads) and the partition's sign-off run (4) ran beside it |
 | `1de5d3f` | as `e3b02d4`, with the hand-off checks merged | 11 passed, 0 failed | 902 s | not timed | not sampled; nothing else heavy ran beside it |
 | `d53fc1e` | as `1de5d3f`; the flow changes of run 025 lie after routing, outside CI | 11 passed, 0 failed | 978 s | not timed | not sampled; the top's final stage (8 threads) ran beside it |
+| `5394714` | as `1de5d3f`; the final stage's capacitance rounds lie after routing, outside CI | 11 passed, 0 failed | 1191 s | not timed | not sampled; nothing else heavy ran beside it |
 
 The run of `03c2297` used a copy whose Makefile also timed each step. The
 earlier figure of about 30 minutes for that structure, at commit `201e05e`,
